@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, and each review worked concrete cases through it.
+Every finding below held for the plan as written (DR for the first review, R2 for the second). The fix
+is part of the Specification and the Interface document, and the last column names the test or run
+that covers it. Bench runs are runs of the top-level testbench, named by their ``+test`` argument, and
+model runs are the runs of ``make model`` described in Protocol models. "Passes" means the run passed
+in Verilator on the RTL, with the bench's default seed for that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - With registered ports an entry lives the 32-cycle round trip plus about four engine cycles. At
+       32 entries the copy rate is 32/36, and ``copy_rate_pct`` reads about 89.
+     - The entry loop is counted exactly (k = 4). ``IN_FLIGHT`` is at least 32 + k, default 36, and is
+       then set in [36, 48] nearest 48,000 cells.
+     - ``+test=workload`` passes, ``FIGURE copy_rate_pct`` 100.00. A second run at a lower
+       ``IN_FLIGHT`` in the top-level bench, not run yet. The copy side's smoke bench measured 0.9722
+       and 0.9446 lines a cycle at 35 and 34 entries.
+   * - DR-2
+     - serious
+     - Root gates are closed while disarmed, so no clock edge reaches the synchronous resets behind
+       them. Port valids and ``dev_wr_hold`` keep their power-up values, and the CXL FIFO pointers start
+       apart at ARM.
+     - Each root enable is forced on while its own domain's reset is active. A gate closes only after
+       its port valids and ``dev_wr_hold`` are low.
+     - ``+test=rearm`` (reset while disarmed, ARM, first host writes checked) passes. Four-state
+       simulation of the whole block from X, not run yet. The logging side's path bench passes it for
+       its own units.
+   * - DR-3
+     - serious
+     - Final revision: headers rebuilt from a page queue and a running line count mislabel a restarted
+       page, and its last lines go out as the first lines of the next page.
+     - ``dte_issue`` pushes a header record at each page start, and ``dte_copy`` labels lines by slot.
+       A restart is one more record.
+     - Every bench run checks every header, and all twelve pass. ECO bench run, not built yet.
+   * - DR-4
+     - serious
+     - Final revision: a restart recalls and reads line 0 again while the controller still holds the
+       device write that caused it, so the copy gets the old data.
+     - A pending restart allocates line 0 again no earlier than C cycles after ``dev_wr_hold`` falls
+       and C cycles after the write that caused it.
+     - ECO bench run, not built yet. Line model: ``line_final`` passes, ``line_plan_restart_wait``
+       fails without the wait after the write.
+   * - DR-5
+     - serious
+     - A write observed while ``dev_wr_hold`` is high for another line is not yet committed when its
+       page is claimed and read, so the copy is stale and the bit is clear.
+     - The controller's side of the hold contract is stated (in-order commit, C-cycle bound). No line
+       is allocated while the hold is high or for C cycles after it falls. A new line is matched
+       against the device write of the cycle before it, and waits one cycle if the write of two
+       cycles before hits it.
+     - ``+test=hold`` with a memory that commits late passes. Line model: ``line_base`` passes,
+       ``line_check_recall_wait`` fails without the wait after the hold.
+   * - DR-6
+     - serious
+     - A page written at least once per page copy keeps its word dirty. The scan re-reads the word and
+       finds the same page, so the pass never ends and no marker comes.
+     - The scan position is a word and a bit, and the find-first is masked to the bits above the last
+       claimed bit.
+     - ``+test=hot_page`` (pass ends, marker appears) passes. Bank model: ``bank`` passes (claims
+       rise within a pass, every pass ends).
+   * - DR-7
+     - serious
+     - The buffer holds exactly the 512 data bits, so a read error leaves no trace and the line goes
+       out as good data.
+     - A 128-bit error flag beside the buffer, written and read with its slot, sets the error bit of the
+       line's header and of the marker.
+     - ``+test=read_error`` (errors on chosen lines, out of order) passes.
+   * - DR-8
+     - serious
+     - With ``bank = word mod 12`` every page stride of 32 MB or more uses three banks. At full rate
+       each needs 1.26 RAM slots a cycle, and the log rate falls to about 79%.
+     - Skewed map, ``bank = (word mod 12 + word div 12) mod 12``. Strides from 32 MB to 2 GB reach at
+       least nine banks.
+     - ``+test=stride`` passes, ``FIGURE stride_log_rate_pct`` 100.00. ``+test=workload`` passes,
+       ``FIGURE log_rate_pct`` 100.00.
+   * - DR-9
+     - serious
+     - The SRAM views are typical only. A 10% derate understates read and setup at SS, and the
+       set-merge-claim loop would miss by about 94 ps.
+     - The SDC derates the macros' late arcs by 1.45 at SS. Figures on SRAM paths are estimates.
+     - Placed and routed timing of the set-merge-claim path at SS with that derate, not run yet. A
+       synthesis of one bank alone met it by 15 ps (estimate).
+   * - DR-10
+     - minor
+     - Observe pins at x 150 to 168 um sit against the last bank, with no room for a port register.
+     - Observe pins at x 170 to 185 um.
+     - The floorplan check passes on the first placement (39 checks, observe pins at x 170 to 185 um,
+       last bank ends at 162.5 um). Its run in CI is not set up yet.
+   * - R2-1
+     - serious
+     - A device write to an unclaimed page is not held and may commit C cycles late. Its page is
+       claimed and line 0 read before the commit, so the copy is stale and the bit is clear.
+     - No line of a page is allocated until C cycles after its bit was cleared by a claim, or after the
+       ARM clear for pass 0. The countdown runs in the two-page claim queue.
+     - ``+test=hold`` (writes to first lines around their claim, late commits) passes. Line
+       model: ``line_base`` passes, ``line_plan_countdown`` fails on the plan as written.
+   * - R2-2
+     - serious
+     - Final revision: a device write hits a line of page A still in flight after the sequencer has
+       moved to page B. The restart looks at the current page, so A is not restarted and the write is
+       lost.
+     - In the final pass of the ECO, a page stays current until its last read data is accepted, and
+       any device write to it until then restarts it.
+     - ECO bench run, not built yet. Line model: ``line_final`` passes, ``line_plan_page_release``
+       fails on the plan as written.
+   * - R2-3
+     - serious
+     - Steady sets that rotate over words of one bank take every RAM slot, because sets have priority.
+       The scan read is never granted and the pass never ends.
+     - Starvation guard: a waiting scan read is granted after at most four set operations in a row.
+       The set queue is sized for that delay.
+     - ``+test=hot_page`` (one bank kept busy during a pass) passes. Bank model: ``bank`` passes,
+       ``bank_plan_priority`` fails on the plan as written.
+   * - R2-4
+     - serious
+     - A held device write sits ahead of the host write-back that the recall needs, in a controller
+       with one ordered write queue. The recall never completes and the hold never falls.
+     - Host writes, recall write-backs included, are never held and never wait behind device writes.
+     - ``+test=hold`` (recall write-backs while the hold is up) passes. Line model: ``line_base``
+       passes, ``line_plan_write_order`` deadlocks with one ordered write queue.
+   * - R2-5
+     - serious
+     - ``dev_wr_hold`` gates commits only, so a controller may keep presenting writes. The set queue
+       overflows and a set is lost without a flag.
+     - ``dev_wr_valid`` is low from the third hold cycle until the hold falls (N = 2), and the queue
+       keeps room for the writes that arrive before. The RTL asserts that the queue never overflows.
+     - ``+test=stride`` (one bank's queue filled, hold must rise and fall) passes. Bank model:
+       ``bank`` passes, ``bank_check_queue`` overflows at a depth one short of its bound.

@@ -1,0 +1,913 @@
+Specification
+=============
+
+Design
+------
+
+The engine (level ``dte``, top module ``dte_top``) sits beside one HBM3E stack of the training
+accelerator and supports live migration of a tenant's device memory. It observes every write to the
+stack, from the device fabric and from the host over CXL.mem, and keeps one dirty bit for each 64 KB
+page. When the migration DMA asks for it, the engine copies the dirty pages line by line onto a
+576-bit stream. Before it reads a line, it recalls the line from the host with a back-invalidate, so
+the copy is coherent. The accelerator carries eight instances, one per stack.
+
+A migration runs in epochs. ARM clears the bitmap and copies the whole region once (pass 0), while
+the tenant keeps running. Each EPOCH_CLOSE then copies the pages written since their last copy, and
+the hypervisor repeats this until the dirty set is small. It then stops the tenant and sends
+STOP_AND_COPY, which copies the last dirty pages and disarms the engine. Every pass ends with a
+marker on the stream that carries its counts and flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Process and library
+     - ASAP7, 7.5-track cells, LVT, RVT and SLVT (SLVT at most 28% of cells)
+   * - Clocks
+     - ``core_clk`` 900 MHz (1.111 ns), ``cxl_clk`` 800 MHz (1.25 ns), asynchronous
+   * - Sign-off corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV, CRPR on
+   * - Standard cells
+     - 48,000 planned, 60,563 in the first synthesis (see `Cell count and IN_FLIGHT`_)
+   * - Bitmap
+     - 393,216 bits in 12 ``fakeram_256x128`` (single port)
+   * - Copy buffer
+     - 128 lines of 512 bits in 8 ``fakeregfile_128x64`` (one write and one read port)
+   * - Lines in flight
+     - ``IN_FLIGHT``, 36 by default
+   * - Device commit bound
+     - C = ``COMMIT_CYCLES`` = 24 core cycles
+
+The ports, commands, stream formats and every rule that the testbench checks are in the Interface
+document. This document explains how the design meets them and derives its sizes and margins.
+
+Data flow
+~~~~~~~~~
+
+::
+
+   dev_wr  --> dte_obs_dev --------------------> dte_filter --+
+                                                              +--> dte_bank x 12 --> dte_claim
+   host_wr --> dte_obs_host --> dte_async_fifo --> dte_filter --+                        |
+                                                                                        v
+   bi_req, AR  <-------------------------------------------------------------------- dte_issue
+   bi_rsp, R   -------------------------------------------------------------------->     |
+                                                                                        v
+   cs          <-------------------------------------------------------------------- dte_copy
+
+   cmd --> dte_ctrl (state, region, pass number, clock enables)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Module
+     - Count
+     - Function
+   * - ``dte_obs_dev``
+     - 1
+     - Device port register, range and region check (``dte_obs_check``), ``dev_wr_hold`` register
+   * - ``dte_obs_host``
+     - 1
+     - Host port register on ``cxl_clk``, FIFO write
+   * - ``dte_async_fifo``
+     - 1
+     - 16-entry Gray-pointer FIFO from ``cxl_clk`` to ``core_clk``, reset handling of both sides,
+       overflow count
+   * - ``dte_filter``
+     - 2
+     - 16-entry recent-page filter and split into bank, bank address and bit, one per port, both in the
+       core domain
+   * - ``dte_bank``
+     - 12
+     - Set queue, read-modify-write, set-merge-claim, scan position, ARM clear, starvation guard
+   * - ``dte_claim``
+     - 1
+     - Page source of a pass (region walk or the banks' claims), claim queue of two pages with the
+       C-cycle countdown, pass end
+   * - ``dte_issue``
+     - 1
+     - Line sequencer, in-flight table, hazard match, recall and read ports, header and marker records
+   * - ``dte_copy``
+     - 1
+     - Copy buffer, error flags, record queue, stream output
+   * - ``dte_ctrl``
+     - 1
+     - Command port, engine state, pass number, region, marker counters, root clock enables
+   * - wrappers
+     - 
+     - ``dte_clock_gate`` (ICG with test enable), ``dte_sync`` (two flops a bit), ``dte_reset_sync``,
+       ``dte_bitmap_ram``, ``dte_buffer_ram``
+
+Address map
+-----------
+
+A page is ``a[28:10]`` of the line address. The bitmap keeps one bit for each of the 393,216 pages
+in 3,072 words of 128 bits, and the word of a page is ``page[18:7]`` with the bit ``page[6:0]``. One
+word therefore covers 8 MB of neighbouring pages, and sets to those pages merge in one
+read-modify-write.
+
+Words are spread over the twelve banks with a skew by row:
+
+- bank address ``r = word div 12`` (0 to 255)
+- bank ``b = (word mod 12 + word div 12) mod 12``
+- inverse: ``word = 12 * r + ((b - r) mod 12)``
+
+For example, page 100,000 lies in word 781, bit 32. Word 781 is row 65, so it sits in bank (1 + 65)
+mod 12 = 6 at bank address 65.
+
+We skew the map because allocators and strided tensors write at power-of-two strides. With a plain
+``word mod 12`` every stride of 32 MB or more reaches only three banks, and at full rate on both
+ports each of those banks would need 1.26 RAM slots a cycle. The skewed map keeps consecutive words
+in different banks and spreads such strides as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Page stride
+     - Words touched
+     - Banks, skewed map
+     - Banks, ``word mod 12``
+   * - 8 MB
+     - 3,072
+     - 12
+     - 12
+   * - 16 MB
+     - 1,536
+     - 12
+     - 6
+   * - 32 MB, 64 MB
+     - 768, 384
+     - 12
+     - 3
+   * - 128 MB to 2 GB
+     - 192 to 12
+     - 9
+     - 3
+
+A stride of 4 GB or more touches fewer than nine words in the whole stack.
+
+Observe paths
+-------------
+
+A device write is captured in the port register at the end of the cycle in which it is observed
+(cycle 0 below). The range and region check, the filter and the bank split are one register stage
+each, and the set reaches all twelve banks at once, where the addressed bank puts it in its set
+queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Device write
+   * - 0
+     - ``dev_wr_valid`` high at the port, sampled into the port register
+   * - 1
+     - Range and region check (``dte_obs_check``), hazard match in ``dte_issue``
+   * - 2
+     - Filter lookup, split into bank, bank address and bit. ``dev_wr_hold`` high at the port if the
+       hazard match hit.
+   * - 3
+     - Set broadcast to the banks, entered in the bank's queue at the end of the cycle
+   * - 4
+     - Set visible to a read-modify-write of its word
+
+A host write is captured on ``cxl_clk`` and written to the FIFO at the next ``cxl_clk`` edge. Its
+Gray write pointer crosses in two core flops, and from there the write takes the same three core
+stages as a device write, through its own filter. We keep the host filter in the core domain, after
+the FIFO, so that a claim can flush both filters in the same cycle.
+
+The host filter stage stalls while the addressed bank's queue holds three sets or more, because the
+host port has no backpressure. The FIFO then absorbs the burst, and an overflow is reported in the
+next marker.
+
+The recent-page filters drop a write to a page that passed the filter lately, because its bit is set
+already or its set is on the way. An entry may only exist while its page's bit is set or about to be
+set, so every claim flushes both filters (see `Claim and countdown`_). A lookup in the flush cycle
+never hits.
+
+Bitmap bank
+-----------
+
+Each bank owns one ``fakeram_256x128``. Every change to a word is a read-modify-write of two RAM
+cycles: the read, and in the next cycle the write of ``(read data | set mask) & ~claimed bit``. The
+set mask holds every queued set to the word being read. We compute it from the queue during the read
+cycle and register it, and the queued sets leave the queue in that same cycle. A set that arrives
+after the read stays in the queue for a later read-modify-write.
+
+For a claim this means that a set to the claimed bit that was queued by the read is taken into the
+claim and cleared with it, and one that arrives later sets the bit again for the next pass. The
+plan's text and its merge formula differed on this point, and the bank model follows the same
+choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle
+     - RAM
+     - Logic
+   * - R
+     - Read of the word (``ce_in`` high, ``we_in`` low)
+     - Set mask of the queued sets to that word, registered. Those sets leave the queue.
+   * - R + 1
+     - Write of the merged word
+     - ``merged = rd_out | mask``, find-first above the scan bit, clear of the found bit
+   * - R + 2
+     - Free for the next read
+     - Claimed page and filter flush pulse registered (scan read only)
+
+This is the set-merge-claim step. The path from ``rd_out`` through the OR, the 128-bit find-first
+(four 32-bit groups with a group-any level) and the clear to ``wd_in`` must close in one cycle, and
+its budget is derived in `Set-merge-claim timing`_.
+
+Sets have priority over scan reads, but a waiting scan read is granted after at most four set
+operations in a row (the starvation guard). Without it, steady writes that rotate over a few words
+of one bank would keep the scan off that bank for as long as they last, and the pass would never
+end. Sets to different words are picked round robin from the queue.
+
+Merging every queued set to the word being read costs about 1,100 cells a bank. A bank that wrote
+one set for each read-modify-write would need about 2,300 cells in all. It would have to drain a
+word's queued sets before scanning it, though, so a scan read could wait for as many set operations
+as the queue holds, instead of four.
+
+During a scan pass each bank walks its bank addresses 0 to 255. For every word it claims the dirty
+bits in ascending order, each one a read-modify-write, and the find-first is masked to the bits
+above the last claimed one. A page that is written again at once therefore waits for the next pass,
+and a hot page cannot hold the scan on its word. When nothing is left above the scan bit the bank
+moves to the next address. A bank holds a claimed page in its output register until ``dte_claim``
+takes it, and scans no further meanwhile.
+
+ARM clears all twelve banks at once, one address a cycle for 256 cycles. The set queues are emptied
+and take no sets during the clear.
+
+Claim and countdown
+~~~~~~~~~~~~~~~~~~~
+
+A claim clears its page's bit with the RAM write in cycle W. The bank's claimed page and the filter
+flush pulse are registered in W + 1, and both filters clear every entry at the end of W + 1.
+``dte_claim`` takes the page into its two-page claim queue in W + 2 at the earliest, and from there
+the page counts down C cycles before the sequencer may take it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Claim of page P
+   * - W - 1
+     - Read of P's word. Queued sets to the word are taken into the mask.
+   * - W
+     - Write of the word with P's bit cleared
+   * - W + 1
+     - Found page valid at the bank, flush pulse to both filters (a lookup in W + 1 misses)
+   * - Q >= W + 2
+     - P enters the claim queue with a countdown of C
+   * - Q + C + 1
+     - P offered to the sequencer
+   * - Q + C + 2
+     - Line 0 of P allocated at the earliest
+
+The latest device write that a stale filter entry can drop is looked up in W, so it was observed in
+W - 2. The latest device set that is merged into the clearing read was queued by W - 2, so its write
+was observed in W - 5 or before. A host write reaches its lookup at least four core cycles after its
+observation, later than a device write does. Every such write was therefore observed before the
+cycle from which the countdown counts, and commits before the first recall of P. A write observed
+later sets P's bit again after the clear and is copied in the next pass. The logging side's path
+bench swept a device write across the claim and found this boundary exactly: writes observed up to W
+- 2 leave P clean, and writes from W - 1 on leave it dirty for the next pass.
+
+The claim queue holds two pages, so the countdown of the next page overlaps the copy of the current
+one, and at one line a cycle a page takes 1,024 cycles against a countdown of 24.
+
+Passes
+------
+
+``dte_ctrl`` keeps the engine state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - State
+     - Meaning
+     - Leaves on
+   * - DISARMED
+     - After reset and after the final pass. Root gates closed once quiet.
+     - ARM
+   * - CLEARING
+     - ARM clear, 256 cycles. Writes are dropped.
+     - clear done, starting pass 0
+   * - RUNNING
+     - A pass is handing out pages and lines
+     - its marker queued
+   * - IDLE
+     - Armed, no pass running. The previous pass may still stream.
+     - EPOCH_CLOSE or STOP_AND_COPY
+   * - FINAL
+     - The final pass is running
+     - its marker queued
+   * - DRAINING
+     - The final marker waits to leave on the stream
+     - final marker transferred
+
+Pass 0 walks the region from its first page to its last and pushes each page into the claim queue,
+counting its C cycles from the end of the clear. A scan pass takes the banks' claimed pages round
+robin through a registered ready, one page a cycle at most. A pass ends when every page has left the
+claim queue and, for a scan pass, every bank has scanned its 256 words with no claimed page left.
+The sequencer then queues the marker record.
+
+A command is decoded from the command port register, so one accepted in cycle A while the engine is
+idle starts its pass in A + 1 (T = A + 1), and the banks see ``scan_start`` in A + 2. A command that
+must wait goes to a head register, with one skid entry behind it because ``cmd_ready`` is
+registered.
+
+Line issue
+----------
+
+The sequencer in ``dte_issue`` walks the lines of the page at the head of the claim queue. A line is
+allocated when an in-flight entry and a buffer slot are free, the recall register can take it, the
+record queue can take a header (for line 0), and none of the hold conditions below is present. A
+page's line 0 pushes a header record (page, first line, slot, pass) to ``dte_copy``.
+
+The recall request goes out from a port register with a skid entry behind it. A recall response
+marks its entry ready for the AXI read, and the lowest ready entry loads the AR register. Read data
+writes the entry's slot and frees the entry in the same cycle, and the sequencer can hand that entry
+to a new line in that cycle.
+
+Hold
+~~~~
+
+Each observed device write (the port register output) is compared with the line address of every
+busy entry. A hit marks the entry and raises ``dev_wr_hold`` at the next edge, so the hold is at the
+port two cycles after the observation. A new line is also compared with the device write of the
+cycle before its allocation, which has passed the entry match already, and a hit raises the hold at
+the same time. A line that the device write of two cycles before would hit waits one cycle instead,
+because its hold would have had to be up already. Each write is therefore matched in the cycle after
+its observation, and every hold for a hit is at the port two cycles after the write. The mark of an
+entry clears when its read data is accepted, and the hold falls one cycle later unless another entry
+or a full set queue keeps it up.
+
+The sequencer allocates no line while ``dev_wr_hold`` is high, while a hit is about to raise it,
+while any set queue is full enough for backpressure, and for C cycles after the hold falls. The last
+rule covers a held write that the controller may still have queued (design review DR-5).
+
+Entry loop
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Cycle
+     - Step
+     - Engine cycles
+   * - A
+     - Line allocated, entry busy, request register loaded
+     - 1
+   * - A + 1
+     - ``bi_req`` at the port, transferred (``bi_req_ready`` high)
+     -
+   * - A + 1 + a
+     - ``bi_rsp`` transferred at the port
+     -
+   * - A + 2 + a
+     - Response in its port register, read queued, AR register loaded
+     - 2
+   * - A + 3 + a
+     - AR at the port, transferred
+     -
+   * - A + 3 + a + b
+     - R transferred at the port
+     -
+   * - A + 4 + a + b
+     - Read data in its port register, slot written, entry freed and reallocated
+     - 1
+   * - total
+     - entry life 4 + a + b cycles
+     - k = 4
+
+Here a and b are the agent's and the memory's own latencies, counted between transfers at the ports.
+The entry life is a + b + k with k = 4, so one line a cycle needs ``IN_FLIGHT`` >= 32 + k = 36 when
+a + b = 32.
+
+Copy buffer and stream
+----------------------
+
+Eight ``fakeregfile_128x64`` behind ``dte_buffer_ram`` form one 128 x 512 RAM, written by the R
+channel at the entry's slot and read in slot order, one line a cycle. Slots form a ring in
+allocation order, so the stream keeps allocation order whatever order the data came in. A 128-bit
+filled flag and a 128-bit error flag sit beside the buffer, written with the slot.
+
+Headers are not stored per slot. ``dte_copy`` keeps a queue of two records and labels each line from
+the record that starts at or before its slot, counting lines from the record's first line. A marker
+record leaves once every slot before it has left. A restart of a page in the final revision is one
+more header record, so the labels stay right without a change here (design review DR-3).
+
+The buffer's read register holds a stalled beat, so a single 576-bit output register gives full rate
+under ``cs_valid``/``cs_ready``. A marker leaves the record queue only when it moves into the output
+register, which costs one idle cycle on the stream for each marker.
+
+Commands and stream formats
+---------------------------
+
+The command encodings, the line header and the marker are defined in the Interface document
+(sections Commands and Copy stream), and we do not repeat them here. ``dte_ctrl`` decodes the opcode
+from ``cmd_data[63:60]`` and keeps the region, the pass number and the final flag. A line's header
+is built in ``dte_copy`` from the record that covers its slot (page, first line, pass, final) and
+the line count since that record, with the read error flag of the slot in bit 62.
+
+A marker record carries a snapshot taken when it is queued: the lines and pages that ``dte_issue``
+counted at allocation in this pass, and the out-of-range count, the host-lost flag and the command
+error flag of ``dte_ctrl``, which restart from zero in the same cycle. The marker's read error bit
+is collected in ``dte_copy`` from the error flags of the pass's lines as they leave.
+
+Clocks and clock gating
+-----------------------
+
+``core_clk`` enters in the middle of the south edge and ``cxl_clk`` in the middle of the north edge.
+Both have 35 ps of setup and 8 ps of hold uncertainty. Every crossing goes through ``dte_sync``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Signal
+     - Direction
+     - Width
+   * - FIFO write pointer (Gray)
+     - cxl to core
+     - 5
+   * - FIFO read pointer (Gray)
+     - core to cxl
+     - 5
+   * - Overflow count (Gray)
+     - cxl to core
+     - 2
+   * - Armed
+     - core to cxl
+     - 1
+   * - Core reset active
+     - core to cxl
+     - 1
+   * - CXL reset active
+     - cxl to core
+     - 1
+
+The FIFO's data is read on ``core_clk`` only after its pointer has crossed, so it needs no
+synchronizer. Every crossing is bounded by ``set_max_delay`` of 1.0 ns, the specification's limit.
+
+The disarmed engine must burn at most 15% of its full-load standard-cell power, so the gates sit at
+the root of each branch, and each is a ``dte_clock_gate`` (``ICGx2_ASAP7_75t_R`` with ``SE`` on
+``scan_en``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Branch
+     - Clock
+     - Contents
+     - Enable
+   * - logging
+     - core
+     - ``dte_obs_dev``, both ``dte_filter``, the host check stage, all ``dte_bank`` with their RAM
+       clocks
+     - core reset, or armed (now or next cycle), or ``dev_wr_hold`` high
+   * - copying
+     - core
+     - ``dte_claim``, ``dte_issue``, ``dte_copy`` with the buffer RAM clocks
+     - core reset, or armed (now or next cycle), or any port valid, entry, slot or record still busy
+   * - free
+     - core
+     - ``dte_ctrl``, command port, reset synchronizers, FIFO read side and core synchronizers
+     - ungated
+   * - host
+     - cxl
+     - ``dte_obs_host``, FIFO write side
+     - armed (synchronized into cxl), or cxl reset, or core reset (synchronized into cxl)
+
+Each enable comes from a flop on the ungated clock beside its gate, so it has close to a full cycle
+to reach the gate's ``ENA``. The cxl reset synchronizer and the two synchronizers into cxl run on
+the ungated ``cxl_clk``.
+
+We force every enable on while its own domain's reset is active (design review DR-2). Without that,
+a gate that is closed at power-up would never let the synchronous resets behind it act, and the port
+valids and the FIFO pointers would keep their power-up values. A gate closes only after its port
+valids and ``dev_wr_hold`` are low and nothing is in flight, so no handshake is frozen half done.
+
+Resets
+------
+
+``dte_reset_sync`` samples each reset pin with two plain flops of its own clock and gives an
+active-high synchronous reset ``rst``. ASAP7's scan flops have no asynchronous reset, so no flop in
+the design has one. Flops that hold only data (addresses, line data, queue contents) have no reset
+at all, and their valid bits do.
+
+The core reset returns the engine to DISARMED, empties every queue and entry, and lowers the port
+valids, the readies and ``dev_wr_hold``. The bitmap RAM is not cleared, because ARM clears it before
+it is read again. The CXL side sees the core reset through a synchronizer and holds the FIFO write
+pointer at 0.
+
+The CXL reset clears the host port register and the FIFO write side. The core side sees it through a
+synchronizer, holds the FIFO read pointer at 0 and, if the engine is armed, sets the host-lost flag.
+Both sides therefore restart empty, whichever side was reset, and device logging and copying go on.
+After a CXL reset alone the write pointer drops to zero in one step, not in Gray order, so the read
+side can take a few stale words before it sees the reset. They are old host addresses and only mark
+their pages dirty again, and the reset sets the host-lost flag anyway.
+
+The exact cycles at the ports are given in the Interface document (section Resets).
+
+Floorplan
+---------
+
+The outline is a rectangle with its long edges north and south. We size it from the area at 52%
+starting utilization, which leaves room for scan, the clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Plan (um2)
+     - First floorplan (um2)
+   * - 12 x ``fakeram_256x128`` (16.72 x 84.0 um)
+     - 16,854
+     - 16,854
+   * - 8 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 2,247
+     - 2,247
+   * - Standard cells
+     - 6,200 (48,000 cells)
+     - 7,790 (60,563 cells)
+   * - Total
+     - 25,300
+     - 26,891
+   * - Core at 52% utilization
+     - 48,650
+     - 51,718
+   * - Core at about 1.5 to 1
+     - 270 x 180 um
+     - 276.8 x 186.8 um
+   * - Die, with a 2.16 um margin
+     -
+     - 281.1 x 191.2 um
+
+The first floorplan was made by the flow from the first flat synthesis of the whole block
+(``IN_FLIGHT`` = 36). That netlist is an estimate before any repair, with the clock still missed by
+433 ps, so its area will grow. The flow computes the outline from the netlist it reads in the same
+way, and never lets it fall below what the two rows of banks and the buffer macros need.
+
+The height is rounded to whole rows of 0.27 um in the flow.
+
+The banks fill the west of the core in two rows of six, the north row flush with the north edge and
+the south row flush with the south edge. Two rows of 84 um leave a strip of about 19 um between them
+for the set broadcast and the claimed pages. Each row is three mirrored pairs, whose pin edges face
+a channel of about 20 um that holds the two banks' logic, so the set-merge-claim path stays inside
+the channel. Three pairs of 2 x 16.72 um and three channels of 20 um take 160 um, and the last bank
+ends at x = 162.5 um, clear of the observe pins.
+
+The macros block M1 to M4 only. Their pins need about 50 ps of hold at every corner, and the
+channels leave room for about five hold buffers for each RAM input. The east part, about 115 um
+wide, holds the issue logic in the north, the copy buffer in the south, and the stream and command
+registers along the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 38
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Length at 0.096 um a pin
+   * - south
+     - ``dev_*``, ``m_axi_*``, ``core_clk``, ``core_rst_n``
+     - 612
+     - 59 um, east of the banks
+   * - north
+     - ``host_*``, ``bi_*``, ``cxl_clk``, ``cxl_rst_n``
+     - 77
+     - 7 um
+   * - east
+     - ``cs_*``, ``cmd_*``
+     - 644
+     - 62 um of 187 um
+   * - west
+     - ``scan_*``
+     - 33
+     - 3 um
+
+A pin takes two M4 or M5 tracks (0.096 um). The device and host observe pins sit at x of 170 to 185
+um, clear of the last bank, so that their port registers can sit at the pins (design review DR-10).
+The AXI and recall pins lie east of them.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9 that the parent feeds
+at its bump pitch. Macro grids on M5 reach the SRAMs' supply pins. Signals route on M1 to M7 only.
+
+Sizes and margins
+-----------------
+
+Cell count and IN_FLIGHT
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the entry loop above, one line a cycle needs ``IN_FLIGHT`` >= 32 + k = 36. A smaller value
+gives ``IN_FLIGHT`` / 36 lines a cycle with 32-cycle agents, so ``copy_rate_pct`` reaches its target
+of
+95 only from 35 entries. More entries only help agents slower than 32 cycles. The default is 36, and
+after synthesis ``IN_FLIGHT`` is set, at 36 or above, to the value that brings the block nearest
+48,000 cells.
+
+The copy side's smoke bench (recall 16 and read 16 cycles at the ports, ``cs_ready`` high, 4,096
+lines) measured the rate below, which matches ``IN_FLIGHT`` / 36, and the top-level workload run gave
+the last column. The cell counts come from the flat synthesis of the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 26 20 18
+
+   * - ``IN_FLIGHT``
+     - Cells, all
+     - Cells without buffers and ties
+     - Lines a cycle, smoke bench
+     - ``copy_rate_pct``, workload run
+   * - 34
+     - not synthesized
+     - not synthesized
+     - 0.9446
+     - not run
+   * - 35
+     - not synthesized
+     - not synthesized
+     - 0.9722
+     - not run
+   * - 36
+     - pending synthesis
+     - pending synthesis
+     - 1.0000
+     - 100.00
+   * - 40
+     - pending synthesis
+     - pending synthesis
+     - not run
+     - not run yet
+   * - 48
+     - pending synthesis
+     - pending synthesis
+     - not run
+     - not run yet
+
+Synthesis of single modules at SS already pointed above the plan's estimate: about 3,400 cells for
+one bank (the plan had 2,400), 8,600 for ``dte_issue`` at 36 entries (5,000), 3,900 for
+``dte_copy``,
+1,400 for one filter and 700 each for ``dte_claim`` and ``dte_ctrl``. The first flat synthesis gave
+60,563 cells, 9,606 of them registers, before repair. The floorplan above is sized from it.
+
+Set-merge-claim timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RAM's read data goes through the merge, the find-first and the clear to the RAM's write data in
+one cycle. Launch and capture are the same RAM clock pin, so CRPR removes the clock path entirely.
+
+The SRAM views are typical only (0.7 V, 25 C), and the kit's own cells are 1.4 to 1.5 times slower
+at SS than at TT. We therefore derate the macros' late arcs by 1.45 at the slow corner, which is
+more than the 10% that sign-off asks for a typical-only view (design review DR-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - ps
+   * - Period
+     - 1,111
+   * - Setup uncertainty
+     - -35
+   * - RAM clock to ``rd_out``, 218 typical x 1.45
+     - -316
+   * - RAM setup at ``wd_in``, 50 typical x 1.45
+     - -73
+   * - Left for logic and wire, including the 5% late derate
+     - 687
+
+The logic in that window is one OR, the masked find-first (five prefix levels inside a 32-bit group,
+one level across groups, one AND), one AND-NOT and a mux for the clear, plus the 128-bit fan-out of
+``rd_out`` and the wire across the 20 um channel. A synthesis of one bank alone at SS with this
+derate, before placement, mapped it to 13 logic levels and met the clock with 15 ps of slack. That
+margin is thin, and the figures rest on the typical SRAM model and the 1.45 derate, so they are
+estimates. The placed and routed slack of this path at SS goes into the run records, and no run
+exists yet.
+
+Visibility latency
+~~~~~~~~~~~~~~~~~~
+
+The interface requires a device write observed 6 cycles before the pass start T, and a host write
+observed 10 core cycles (11.1 ns) before it, to be copied in that pass. A scan read of the first
+word comes no earlier than T + 2, since ``scan_start`` is registered. A set must be in the queue
+before that read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Device (cycles)
+     - Host (ns)
+     - Host (core cycles)
+   * - Observation cycle at the port
+     - 1
+     - 1.25
+     - 1.13
+   * - FIFO write and pointer register (cxl edge)
+     -
+     - 1.25
+     - 1.13
+   * - First core edge after the pointer changes, worst case
+     -
+     - 1.11
+     - 1.00
+   * - One more edge if the first stage resolves late
+     -
+     - 1.11
+     - 1.00
+   * - Second synchronizer stage
+     -
+     - 1.11
+     - 1.00
+   * - Range and region check, filter and split, queue entry
+     - 3
+     - 3.33
+     - 3.00
+   * - In the queue after the observation cycle begins
+     - 4
+     - 9.17
+     - 8.25
+   * - Bound
+     - 6
+     - 11.11
+     - 10
+   * - Margin before the first scan read at T + 2
+     - 4
+     -
+     - 3.75
+
+The observe-path bench of the logging side measured 4 cycles for the device path and 6.25 to 7.25
+core cycles for the host path over 200 random clock phases. The worst case in the table needs a
+metastable first stage as well.
+
+The device bound holds at every load, because the device path never stalls after the port. The host
+bound holds while the host filter stage is not stalled by a bank at its host threshold, which is the
+case without bank conflicts. Under steady overload of one bank a host write can wait longer, and the
+interface says so.
+
+Set queue sizing
+~~~~~~~~~~~~~~~~
+
+A bank retires at most one read-modify-write every two cycles, which takes all queued sets to one
+word. Sets arrive from the device at up to one a cycle and from the host at up to 0.89 a core cycle.
+On spread pages each bank sees 1.89 / 12 = 0.16 sets a cycle, about a third of its slots, so the
+queue stays short and ``dev_wr_hold`` stays low.
+
+The queue has 10 entries. ``dev_wr_hold`` rises when a bank's count of queued sets reaches 4
+(``queue_high``), and a host set enters only while the count is below 3. The count is a register,
+and merged sets are taken off it one cycle late, which only overstates it.
+
+A device write observed in cycle t is counted from cycle t + 4. The controller may present writes in
+the first two cycles of a hold, so a write reaches the queue only if the count was below 4 in one of
+the cycles t - 1 to t - 3. Take any cycle c with a count of 4 or more, and let s be the last cycle
+before c with a count below 4. The device sets counted after s come from port cycles up to s + 3, so
+there are at most seven of them. A host set can enter after s only at s + 1, and only from a count
+below 3. Without any credit for sets written meanwhile, the count stays at most max(3 + 7, 2 + 1 +
+7) = 10, and the same bound holds for the count plus the arrivals of the cycle. The RTL asserts that
+the queue never overflows.
+
+The threshold trades holds on spread traffic against queue entries. In the bank's unit bench, with
+both ports at one write per own cycle on random pages, the log rate was 96.6% at a threshold of 2,
+99.66% at 3, 99.95% at 4 and 99.999% at 6. We take 4, which saves two entries (about 250 cells a
+bank) against 6.
+
+With the starvation guard a scan read waits for at most four set operations (8 cycles). Under the
+second review's stream (case R2-3 of the design review) the bank's unit bench granted a scan read at
+least every 10 cycles, and a 256-word pass with 32 claims took 2,944 cycles. Without load the scan
+of a bank takes two cycles a word and two a claim, 512 cycles at least for the 256 words.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Load at full rate
+     - mW
+     - Basis
+   * - 12 bitmap SRAMs
+     - 36
+     - 3 mW each, specification's load
+   * - 8 buffer SRAMs
+     - 32
+     - 4 mW each, specification's load
+   * - Standard cells
+     - about 29
+     - estimate, 2 W/mm2 over the core less the SRAMs
+   * - Total
+     - about 97
+     -
+
+These are estimates. The sign-off power analysis, with the activity of the testbench's workload run,
+replaces them, and no run exists yet. At 0.7 V the block draws about 140 mA, or 2.9 A/mm2 over its
+48,600 um2.
+
+The specification limits the static drop to 2% of the supply on each rail, 14 mV at 0.7 V, measured
+from the block's M9 pins. The grid has M5 and M6 straps 5.4 um apart, M7 straps and an M8 and M9
+mesh
+21.6 um apart. Most of the block's own drop lies in the M6 and M7 straps between their feeds. A strap
+at pitch p, fed every L um and loaded evenly, drops ``J * p * R * L**2 / 8``, with J the current
+density and R the strap's resistance per um. We take the sheet resistances from the platform's
+extraction values (0.38 ohm a square on M6, 0.39 on M7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Strap
+     - Width (um)
+     - R (ohm/um)
+     - p (um)
+     - L (um)
+     - Drop (mV)
+   * - M6, fed by M7
+     - 0.288
+     - 1.3
+     - 5.4
+     - 21.6
+     - 1.2
+   * - M7, fed by M8
+     - 0.544
+     - 0.72
+     - 21.6
+     - 21.6
+     - 2.6
+   * - Total (estimate)
+     -
+     -
+     -
+     -
+     - about 4
+
+The M1 and M2 rails between M5 straps add less than 1 uV, and the mesh is fed at every crossing. The
+estimate is about 0.6% of the supply, under a third of the limit. The drop check of sign-off
+measures the real figure, and no run exists yet.
+
+Idle power
+~~~~~~~~~~
+
+While disarmed, only the free branch and the root trunks toggle. The free branch holds the command
+port, the state, the region, the marker counters, the enable flops, the reset synchronizers, the
+FIFO read side and the core synchronizers, a few hundred flops against several thousand in the gated
+branches. The host branch is closed, and only the reset synchronizer, the synchronizer of the armed
+and core reset signals and the enable flop run on ``cxl_clk``. Leakage of every cell stays, and the
+SRAMs' own leakage (about 0.13 mW each in their views) does not count against the 15%, which is set
+on standard-cell power.
+
+We therefore expect the disarmed standard-cell power to lie well below 15% of full load. The check
+compares sign-off's power over the disarmed window of the workload run with the full-load window of
+the same run. No run exists yet.
+
+Final revision
+--------------
+
+The final revision is a functional ECO, delivered beside the base revision. During stop-and-copy no
+pass follows, so a device write that hits a page of the final pass while it is being copied would be
+lost. The final revision restarts the copy of that page from line 0 instead. The rules below come
+from the design review (DR-3, DR-4 and R2-2) and from the line model.
+
+- A page of the final pass counts as being copied from the clear of its bit until the read data of
+  its last line has been accepted. A device write to any line of the page in that interval restarts
+  it. A write to a page that still waits in the claim queue restarts its countdown instead.
+- The page stays current in ``dte_issue`` until its last read data is back, and the final pass ends
+  only then. Otherwise a write to a line that is still in flight after the last allocation would
+  restart nothing.
+- A restart pushes a new header record (page, line 0, slot, pass) and allocates from line 0 again.
+  Lines that are already in flight still leave under the old header, so ``dte_copy`` needs no change.
+- The restart allocates line 0 no earlier than C cycles after the write that caused it, and no earlier
+  than C cycles after ``dev_wr_hold`` falls. With only the second wait, the new line 0 can be allocated
+  within two cycles of the write, held by the new-line match, and read before the write commits.
+
+The change needs about 60 gates and two flops in ``dte_claim`` and ``dte_issue``, and the flow keeps
+room for about 400 added or moved cells beside the issue and header logic. The device write's line
+address already reaches ``dte_issue`` for the hazard match.
+
+Verification
+------------
+
+Two Murphi models cover the protocol before the RTL: the messages of one line, and one bank's
+set-merge-claim pipeline, cycle by cycle (see Protocol models). The reference model and the
+self-checking testbench follow the Interface document, and the Design review table names the test or
+run that covers each finding.
