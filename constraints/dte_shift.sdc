@@ -1,0 +1,43 @@
+# Scan shift mode of dte_top at 100 MHz (times in ps, loads in fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name cxl_clk -period 10000 [get_ports cxl_clk]
+set_clock_uncertainty -setup 35 [get_clocks {core_clk cxl_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk cxl_clk}]
+
+# Scan enable
+# Held high for the whole shift, which selects the scan inputs of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] dte_common.sdc]
+
+set core_outside [at_mean_arrival core_clk]
+set cxl_outside [at_mean_arrival cxl_clk]
+
+# Tester budget on every port
+# Chain 15 and the host observe port belong to cxl_clk, every other port to core_clk.
+set core_in {}
+set cxl_in {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {core_clk cxl_clk core_rst_n cxl_rst_n}} continue
+    if {[string match host_* $name] || $name eq "scan_in\[15\]"} {
+        lappend cxl_in $port
+    } else {
+        lappend core_in $port
+    }
+}
+set core_out {}
+foreach port [all_outputs] {
+    if {[get_full_name $port] ne "scan_out\[15\]"} { lappend core_out $port }
+}
+set_input_delay {*}$core_outside -max 2500 $core_in
+set_input_delay {*}$core_outside -min 0 $core_in
+set_output_delay {*}$core_outside -max 2500 $core_out
+set_output_delay {*}$core_outside -min 0 $core_out
+set_input_delay {*}$cxl_outside -max 2500 $cxl_in
+set_input_delay {*}$cxl_outside -min 0 $cxl_in
+set_output_delay {*}$cxl_outside -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$cxl_outside -min 0 [get_ports {scan_out[15]}]

@@ -1,0 +1,93 @@
+{
+  "top": "dte_top",
+  "files": [
+    "rtl/dte_clock_gate.sv",
+    "rtl/dte_sync.sv",
+    "rtl/dte_reset_sync.sv",
+    "rtl/dte_bitmap_ram.sv",
+    "rtl/dte_buffer_ram.sv",
+    "rtl/dte_async_fifo.sv",
+    "rtl/dte_obs_check.sv",
+    "rtl/dte_obs_dev.sv",
+    "rtl/dte_obs_host.sv",
+    "rtl/dte_filter.sv",
+    "rtl/dte_bank_first_one.sv",
+    "rtl/dte_bank.sv",
+    "rtl/dte_claim.sv",
+    "rtl/dte_issue.sv",
+    "rtl/dte_copy.sv",
+    "rtl/dte_ctrl.sv",
+    "rtl/dte_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "cxl_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cxl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dte_tb",
+    "files": [
+      "tb/dte_ref_pkg.sv",
+      "tb/dte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core +seed=3",
+      "+test=reset_cxl +seed=4",
+      "+test=visibility +seed=5",
+      "+test=region +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=commands +seed=8",
+      "+test=hold +seed=9",
+      "+test=hot_page +seed=10",
+      "+test=read_error +seed=11",
+      "+test=stride +seed=12",
+      "+test=rearm +seed=13"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/dte_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dte_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
