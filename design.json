@@ -59,13 +59,13 @@
       "+test=reset_core +seed=3",
       "+test=reset_cxl +seed=4",
       "+test=visibility +seed=5",
-      "+test=region +seed=6",
+      "+test=region +seed=6 +probe=set_queue",
       "+test=backpressure +seed=7",
       "+test=commands +seed=8",
       "+test=hold +seed=9",
       "+test=hot_page +seed=10",
-      "+test=read_error +seed=11",
-      "+test=stride +seed=12",
+      "+test=read_error +seed=11 +probe=find_first",
+      "+test=stride +seed=12 +probe=scan_word",
       "+test=rearm +seed=13"
     ]
   },

@@ -21,6 +21,11 @@ package dte_ref_pkg;
   localparam int DEVICE_BOUND = 6;
   localparam int HOST_BOUND = 11;
 
+  // A claim clears its bit in W, and line 0 of the page is requested in W + 29 at the earliest.
+  // Writes observed from W - 1 on set the bit again, so a write observed 30 cycles or less before
+  // a scan-pass copy starts must be copied by a later pass.
+  localparam int CLAIM_LEAD = 30;
+
   // Failure reporting
   int unsigned error_count = 0;
   int unsigned error_print_limit = 40;
@@ -269,6 +274,7 @@ package dte_ref_pkg;
     int rate = 0;
     int pool [$];
     bit rotate = 1'b0;
+    bit shuffle = 1'b1;
     int order [$];
     int position = 0;
     int line_low = 0;
@@ -291,7 +297,7 @@ package dte_ref_pkg;
         order.delete();
         foreach (pool[i])
           order.push_back(i);
-        for (int i = order.size() - 1; i > 0; i--) begin
+        for (int i = order.size() - 1; i > 0 && shuffle; i--) begin
           int j;
           int swap;
           j = rng.range(0, i);
@@ -365,6 +371,7 @@ package dte_ref_pkg;
     longint last_host_write [int];
     longint settled_write [int];
     longint last_copy [int];
+    longint covered_until [int];
     bit exempt_page [int];
     bit exempt_line [bit [28:0]];
 
@@ -434,6 +441,8 @@ package dte_ref_pkg;
           if (!armed) begin
             region_first = int'(data[18:0]);
             region_last = int'(data[50:32]);
+            if (region_last > PAGE_LIMIT - 1)
+              region_last = PAGE_LIMIT - 1;
           end
         end
         OP_ARM: begin
@@ -461,6 +470,7 @@ package dte_ref_pkg;
       last_device_write.delete();
       last_host_write.delete();
       last_copy.delete();
+      covered_until.delete();
       command_errors.clear();
       host_lost.clear();
       out_of_range.clear();
@@ -480,7 +490,7 @@ package dte_ref_pkg;
           continue;
         if (exempt_page.exists(page))
           continue;
-        if (last_copy.exists(page) && last_copy[page] > settled_write[page])
+        if (covered_until.exists(page) && covered_until[page] > settled_write[page])
           continue;
         pass.must_copy[page] = settled_write[page];
       end
@@ -583,7 +593,10 @@ package dte_ref_pkg;
       end else begin
         if (line_index != 0)
           fail($sformatf("page %0d starts at line %0d", page, line_index));
-        page_start(cycle, pass, page, record != null ? record.present_cycle : cycle);
+        if (record != null)
+          page_start(cycle, pass, page, record.present_cycle);
+        else
+          page_start(cycle, pass, page, cycle);
       end
       stream_page = page;
       stream_line = line_index + 1;
@@ -646,9 +659,11 @@ package dte_ref_pkg;
           fail($sformatf("pass %0d copies page %0d with no write since the previous pass started (cycle %0d)",
                          pass.number, page, pass.previous_accept));
       end
+      // A write before a pass 0 copy may have fallen in the ARM clear, so pass 0 covers all of them
       last_copy[page] = copy_cycle;
+      covered_until[page] = (pass.number == 0 && !pass.final_pass) ? copy_cycle : copy_cycle - CLAIM_LEAD;
       foreach (passes[i])
-        if (passes[i].must_copy.exists(page) && passes[i].must_copy[page] < copy_cycle)
+        if (passes[i].must_copy.exists(page) && passes[i].must_copy[page] < covered_until[page])
           passes[i].must_copy.delete(page);
     endfunction
 

@@ -7,6 +7,7 @@ module dte_tb;
   localparam int C = 24;
   localparam int RECALL_EXACT = 16;
   localparam int READ_EXACT = 16;
+  localparam int EMPTY_PASS_CYCLES = 2 * 256 + 128;
 
   // Clocks and resets
   real core_period_ns;
@@ -98,6 +99,7 @@ module dte_tb;
 
   // Bench state
   string test_name;
+  string probe_group;
   int seed;
   int in_flight_for_rate;
   longint max_cycles;
@@ -573,8 +575,11 @@ module dte_tb;
     // response channel
     if (!response_presenting)
       response_presenting = pick_due(response_queue, response_due, n, response_current);
+    // Both handles stay null until the first pick, and a build may evaluate both arms of a ?:
     bi_rsp_valid = response_presenting;
-    bi_rsp_tag = response_presenting ? response_current.tag[5:0] : '0;
+    bi_rsp_tag = '0;
+    if (response_presenting)
+      bi_rsp_tag = response_current.tag[5:0];
     if (response_presenting && bi_rsp_ready === 1'b1) begin
       if (core_in_reset_window(n))
         fail("bi_rsp accepted during core reset");
@@ -641,10 +646,15 @@ module dte_tb;
     if (!read_presenting)
       read_presenting = pick_due(read_queue, read_due, n, read_current);
     m_axi_rvalid = read_presenting;
-    m_axi_rid = read_presenting ? read_current.tag[5:0] : '0;
-    m_axi_rdata = read_presenting ? read_current.data : '0;
-    m_axi_rresp = read_presenting && read_current.error ? 2'b10 : 2'b00;
+    m_axi_rid = '0;
+    m_axi_rdata = '0;
+    m_axi_rresp = 2'b00;
     m_axi_rlast = read_presenting;
+    if (read_presenting) begin
+      m_axi_rid = read_current.tag[5:0];
+      m_axi_rdata = read_current.data;
+      m_axi_rresp = read_current.error ? 2'b10 : 2'b00;
+    end
     if (read_presenting && m_axi_rready === 1'b1) begin
       if (core_in_reset_window(n))
         fail("R accepted during core reset");
@@ -1268,9 +1278,10 @@ module dte_tb;
     epoch(1'b1, 20000);
     wait_cycles(40);
 
+    // the last page is given beyond the stack and clamps to its top
     first_page = PAGE_LIMIT - 4;
     last_page = PAGE_LIMIT - 1;
-    do_command(region_command(first_page, last_page));
+    do_command(region_command(first_page, PAGE_LIMIT + 100));
     arm_and_copy(4);
     device.directed.push_back(29'(LINE_LIMIT - 1));
     host.directed.push_back(29'(LINE_LIMIT - 2));
@@ -1437,13 +1448,14 @@ module dte_tb;
     int last_page;
     int hot [$];
     int pages [$];
+    int markers;
     random_agents();
     request_ready.always_high();
     read_ready.always_high();
     stream_ready.always_high();
     recall_latency_max = 20;
     read_latency_max = 20;
-    first_page = 11 * 128;
+    first_page = 14 * 128 + 64;
     last_page = first_page + 16;
     power_up();
     do_command(region_command(first_page, last_page));
@@ -1460,17 +1472,28 @@ module dte_tb;
     epoch(1'b0, 60000);
     stop_traffic();
 
-    // Both ports on one word keep its bank busy. The host bound and the host FIFO are only
-    // specified while the host path runs free, so host writes are not bound from here on.
+    // The device keeps one word of the bank busy from just after the scan has passed it. It visits
+    // the 17 pages in a fixed order, so that every lookup misses in its 16-entry filter and a set
+    // reaches the bank in every cycle. Only the starvation guard lets the scan on through the
+    // other 254 words, and its reads between set operations let the queue grow to five sets. The
+    // host writes at a low rate, because a queue held at the hold threshold stops line allocation
+    // for as long as the load lasts. The host bound and the host FIFO are only specified while the
+    // host path runs free, so host writes are not bound here.
     reference.host_bound_relaxed = 1'b1;
     reference.host_lost.spontaneous = 1'b1;
     for (int page = first_page; page <= last_page; page++)
       pages.push_back(page);
+    device.shuffle = 1'b0;
     device.set_pool(pages, 1'b1);
     host.set_pool(pages, 1'b1);
+    markers = reference.markers_seen;
+    send(opcode_command(OP_EPOCH_CLOSE));
+    wait_commands();
+    wait_cycles(20);
     device.rate = 1000;
-    host.rate = 1000;
-    epoch(1'b0, 150000);
+    host.rate = 30;
+    wait_markers(markers + 1, 20000);
+    stop_traffic();
     final_pass_and_image();
   endtask
 
@@ -1613,6 +1636,121 @@ module dte_tb;
     first_writes_after_arm(first_page + 30, first_page + 32);
   endtask
 
+  // Bitmap probes. Each one arms a small region inside one word of a chosen bank, so that pass 0
+  // stays short, and then writes single lines to chosen pages before quiet scan passes. The scan
+  // pass must copy exactly the pages written.
+  task automatic probe_region(int word, int first_bit, int last_bit);
+    int first_page;
+    int last_page;
+    first_page = word * 128 + first_bit;
+    last_page = word * 128 + last_bit;
+    $display("probe: bank %0d address %0d, pages %0d..%0d (bits %0d..%0d)", bank_of_page(first_page),
+             word / 12, first_page, last_page, first_bit, last_bit);
+    do_command(region_command(first_page, last_page));
+    arm_and_copy(last_bit - first_bit + 1);
+  endtask
+
+  // Writes go out in consecutive cycles of one port, so that their sets queue together
+  task automatic probe_epoch(int word, int bits [$], bit from_host);
+    longint start;
+    pass_info scan;
+    wait_idle(60000);
+    wait_cycles(8);
+    start = core_cycle + 4;
+    foreach (bits[i]) begin
+      bit [28:0] line;
+      line = {19'(word * 128 + bits[i]), 10'(rng.range(0, LINES_PER_PAGE - 1))};
+      if (from_host)
+        host.directed.push_back(line);
+      else
+        device_at[start + i] = line;
+    end
+    quiesce();
+    epoch(1'b0, 60000);
+    scan = reference.completed[reference.completed.size() - 1];
+    if (scan.pages != bits.size())
+      fail($sformatf("probe pass %0d copied %0d pages after writes to %0d", scan.number, scan.pages, bits.size()));
+  endtask
+
+  // A page written in every cycle across its claim is written again before the scan reads its word
+  // once more, and must wait for the next pass
+  task automatic probe_hot_page(int page);
+    int hot [$];
+    wait_idle(60000);
+    hot.push_back(page);
+    device.set_pool(hot, 1'b0);
+    device.rate = 1000;
+    wait_cycles(20);
+    epoch(1'b0, 60000);
+    stop_traffic();
+    quiesce();
+    epoch(1'b0, 60000);
+    if (reference.completed[reference.completed.size() - 1].pages != 1)
+      fail("the hot page was not copied again in the pass after its claim");
+  endtask
+
+  // With no write and no copy, each bank reads its 256 words at two cycles a word
+  task automatic probe_empty_pass();
+    longint accept;
+    longint elapsed;
+    wait_idle(60000);
+    quiesce();
+    epoch(1'b0, 20000);
+    accept = reference.completed[reference.completed.size() - 1].accept_cycle;
+    elapsed = core_cycle - accept;
+    $display("empty scan pass: marker %0d cycles after the command", elapsed);
+    if (elapsed > EMPTY_PASS_CYCLES)
+      fail($sformatf("empty scan pass took %0d cycles, %0d allowed", elapsed, EMPTY_PASS_CYCLES));
+  endtask
+
+  // A core reset ends a probe sooner than a final pass does
+  task automatic probe_disarm();
+    quiesce();
+    pulse_core_reset(10);
+    wait_cycles(100);
+  endtask
+
+  task automatic run_probes(string group);
+    if (reference.armed)
+      probe_disarm();
+    exact_agents();
+    hazard_per_thousand = 0;
+    read_error_per_thousand = 0;
+    case (group)
+      // bank 5 at bank address 6, past the first skew wrap, with bits in two nibbles and groups
+      "scan_word": begin
+        probe_region(83, 39, 42);
+        probe_empty_pass();
+        probe_epoch(83, '{42}, 1'b0);
+        probe_epoch(83, '{39, 40}, 1'b0);
+        final_pass_and_image();
+      end
+      // lowest dirty bit above the first group, and a bit alone high in the last group
+      "find_first": begin
+        probe_region(28, 97, 98);
+        probe_epoch(28, '{97, 98}, 1'b0);
+        probe_disarm();
+        probe_region(22, 118, 118);
+        probe_epoch(22, '{118}, 1'b0);
+        final_pass_and_image();
+      end
+      // sets in the first device slots and the first host slots
+      "set_queue": begin
+        probe_region(17, 120, 120);
+        probe_epoch(17, '{120}, 1'b0);
+        probe_disarm();
+        probe_region(15, 8, 10);
+        probe_epoch(15, '{9, 8}, 1'b0);
+        probe_hot_page(15 * 128 + 9);
+        probe_disarm();
+        probe_region(14, 35, 36);
+        probe_epoch(14, '{35, 36}, 1'b1);
+        final_pass_and_image();
+      end
+      default: fail($sformatf("unknown probe group %s", group));
+    endcase
+  endtask
+
   function automatic void read_timing();
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.111;
@@ -1657,6 +1795,8 @@ module dte_tb;
     $display("test %s seed %0d core %.3f ns cxl %.3f ns offset %.3f ns", test_name, seed,
              core_period_ns, cxl_period_ns, cxl_offset_ns);
     run_test();
+    if ($value$plusargs("probe=%s", probe_group))
+      run_probes(probe_group);
     finish_run();
   end
 
