@@ -1,0 +1,39 @@
+# dte: build, checks and sign-off of the dirty-page tracking and checkpoint engine
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/dte.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early ci-floorplan place-netlist equivalence-place signoff-full
+
+# Continuous integration: function, the flow through placement and its checks
+ci: ci-function place equivalence-place ci-early ci-floorplan
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci_function -j $(SIGNOFF_JOBS)
+
+ci-early: $(PNR_DIR)/4_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def \
+	  --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
+
+ci-floorplan: check_floorplan check_floorplan_bad check_guards_bad
+
+# Netlist of the placed design, scan chains included
+place-netlist: $(PNR_DIR)/4_place.v
+
+$(PNR_DIR)/4_place.v: $(PNR_DIR)/4_place.odb flow/netlist.tcl
+	NETLIST_STAGE=4_place $(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/4_place_netlist.log flow/netlist.tcl
+
+equivalence-place: $(PNR_DIR)/4_place.v
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/4_place.v EQ_DIR=$(PNR_DIR)/eq
+
+# The whole sign-off, outside CI
+signoff-full:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
