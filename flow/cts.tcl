@@ -42,7 +42,6 @@ foreach bterm [$block getBTerms] {
   puts "input buffer on [$bterm getName]"
   incr port_buffers
 }
-
 global_connect
 
 # Copy buffer pin edges
@@ -223,39 +222,6 @@ guard_constrained
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# An output that a register drives together with logic inside (a scan
-# chain's last flop can be a functional register) gets a buffer of its own in
-# front of the port. They go in after the repairs, which leave them alone.
-set output_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set loads 0
-  set register 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    } elseif {[$iterm isOutputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      set register 1
-    }
-  }
-  if {$loads == 0 || !$register} continue
-  set buffer [odb::dbInst_create $block $port_buffer_master output_buffer_$output_buffers]
-  set port_net [odb::dbNet_create $block output_buffered_$output_buffers]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "output buffer on [$bterm getName]"
-  incr output_buffers
-}
-global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
