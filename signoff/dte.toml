@@ -2,10 +2,13 @@
 include = "signoff/dte.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/syn/dte_top.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Macros
 # Both SRAMs come with the kit's LEF and Liberty. The simulation models are our own, because the
@@ -57,3 +60,42 @@ reason = "reset states, the armed flag, the Gray-coded FIFO pointers and the Gra
 scheme = "qualified"
 from = ["u_host_fifo.memory_q*"]
 reason = "a FIFO word is read in the core domain only after the write pointer that covers it has passed u_write_pointer_sync"
+
+# Ports that carry no information by the interface's definition
+[[allow]]
+what = "constant_output"
+names = [
+    "cs_data[541]", "cs_data[542]", "cs_data[543]", "cs_data[564]", "cs_data[565]", "cs_data[566]",
+    "cs_data[567]", "cs_data[568]", "cs_data[569]", "cs_data[570]", "cs_data[571]", "cs_data[572]",
+    "cs_data[573]", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+    "m_axi_araddr[4]", "m_axi_araddr[5]",
+]
+reason = "reserved header bits of the copy stream, and the byte offset of araddr, which is zero because every read is a whole 64-byte line"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is one 64-byte INCR beat, so the burst fields are fixed and kept only for a standard AXI4 master"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]",
+    "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]",
+    "cmd_data[31]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]",
+    "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]",
+]
+reason = "reserved bits of the command encoding, which the engine ignores"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "host_wr_addr[0]", "host_wr_addr[1]", "host_wr_addr[2]", "host_wr_addr[3]", "host_wr_addr[4]",
+    "host_wr_addr[5]", "host_wr_addr[6]", "host_wr_addr[7]", "host_wr_addr[8]", "host_wr_addr[9]",
+]
+reason = "the host port logs whole pages, so the line within the page is not needed; the device port keeps it for the hazard match"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "every read is a single beat, so rlast is always high and carries no information"
