@@ -44,17 +44,19 @@ module dte_copy (
   // bits for the line, page and out-of-range counts.
   localparam int RECORD_DEPTH = 2;
 
-  logic              queue_marker  [RECORD_DEPTH];
-  logic [6:0]        queue_slot    [RECORD_DEPTH];
-  logic [15:0]       queue_pass    [RECORD_DEPTH];
-  logic              queue_final   [RECORD_DEPTH];
-  logic [79:0]       queue_payload [RECORD_DEPTH];
-  logic              queue_lost    [RECORD_DEPTH];
-  logic              queue_error   [RECORD_DEPTH];
-  logic              write_pointer;
-  logic              read_pointer;
-  logic [1:0]        queue_count;
-  logic              queue_pop;
+  // The one-bit fields are packed vectors. Synthesis counts the bits of an unpacked array from its
+  // right end, so one-bit entries 0 and 1 took each other's names and did not pair with the RTL.
+  logic [RECORD_DEPTH-1:0] queue_marker;
+  logic [6:0]              queue_slot    [RECORD_DEPTH];
+  logic [15:0]             queue_pass    [RECORD_DEPTH];
+  logic [RECORD_DEPTH-1:0] queue_final;
+  logic [79:0]             queue_payload [RECORD_DEPTH];
+  logic [RECORD_DEPTH-1:0] queue_lost;
+  logic [RECORD_DEPTH-1:0] queue_error;
+  logic                    write_pointer;
+  logic                    read_pointer;
+  logic [1:0]              queue_count;
+  logic                    queue_pop;
 
   assign record_ready = queue_count < 2'(RECORD_DEPTH);
 
