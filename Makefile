@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early ci-floorplan place-netlist equivalence-place signoff-full
+.PHONY: ci ci-function ci-early ci-floorplan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
 ci: ci-function place equivalence-place ci-early ci-floorplan
@@ -34,6 +34,6 @@ $(PNR_DIR)/4_place.v: $(PNR_DIR)/4_place.odb flow/netlist.tcl
 equivalence-place: $(PNR_DIR)/4_place.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/4_place.v EQ_DIR=$(PNR_DIR)/eq
 
-# The whole sign-off, outside CI
-signoff-full:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The whole sign-off, outside CI: synthesis and layout to GDS, then the command
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS)
