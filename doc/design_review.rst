@@ -89,8 +89,10 @@ in Verilator on the RTL, with the bench's default seed for that run.
      - The SRAM views are typical only. A 10% derate understates read and setup at SS, and the
        set-merge-claim loop would miss by about 94 ps.
      - The SDC derates the macros' late arcs by 1.45 at SS. Figures on SRAM paths are estimates.
-     - Placed and routed timing of the set-merge-claim path at SS with that derate, not run yet. A
-       synthesis of one bank alone met it by 15 ps (estimate).
+     - Runs P4 and R1 in runs/: with the 1.45 derate the worst ``core_clk`` path is a bank's RAM
+       read through the find-first, +45.2 ps placed and +105.7 ps routed and extracted at SS, and
+       sign-off's slack check passes at every corner (S1, +108.4 ps). Estimates, since the SRAM views
+       are typical only.
    * - DR-10
      - minor
      - Observe pins at x 150 to 168 um sit against the last bank, with no room for a port register.

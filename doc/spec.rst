@@ -30,7 +30,7 @@ marker on the stream that carries its counts and flags.
    * - Sign-off corners
      - setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV, CRPR on
    * - Standard cells
-     - 48,000 planned, 60,563 in the first synthesis (see `Cell count and IN_FLIGHT`_)
+     - 48,000 planned, 62,032 synthesized at ``IN_FLIGHT`` 36 (see `Cell count and IN_FLIGHT`_)
    * - Bitmap
      - 393,216 bits in 12 ``fakeram_256x128`` (single port)
    * - Copy buffer
@@ -648,18 +648,18 @@ the last column. The cell counts come from the flat synthesis of the whole block
      - 0.9722
      - not run
    * - 36
-     - pending synthesis
-     - pending synthesis
+     - 62,032
+     - 61,949
      - 1.0000
      - 100.00
    * - 40
-     - pending synthesis
-     - pending synthesis
+     - 61,778
+     - 61,670
      - not run
      - not run yet
    * - 48
-     - pending synthesis
-     - pending synthesis
+     - 63,617
+     - 63,517
      - not run
      - not run yet
 
@@ -668,6 +668,14 @@ one bank (the plan had 2,400), 8,600 for ``dte_issue`` at 36 entries (5,000), 3,
 ``dte_copy``,
 1,400 for one filter and 700 each for ``dte_claim`` and ``dte_ctrl``. The first flat synthesis gave
 60,563 cells, 9,606 of them registers, before repair. The floorplan above is sized from it.
+
+The counts in the table come from the build that reads arrays as plain registers and keeps every
+register, and vary by about 1.5% from run to run, which is why 40 entries came out below 36. All three
+are 29 to 33% above the plan's 48,000. About 9,600 of the cells are one inverter a flop, because the
+scan-ready flop has only an inverted output and registers keep their RTL polarity, and the banks
+merge every queued set into each read-modify-write (about 1,100 cells a bank). 36 is the value
+nearest 48,000 and the smallest that sustains one line a cycle, so ``IN_FLIGHT`` stays at 36. The
+block is neither padded nor cut to reach the estimate.
 
 Set-merge-claim timing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -12,9 +12,10 @@ P2  placement, bank fences    not recorded -447         not run      not run  no
 P3  placement, SLVT in repair -18.4        not recorded not run      not run  not run   not recorded not recorded
 P4  placement of record       +45.2        0            -4.9 (ideal) 0        not run   74,721       9,129.8
 R1  final, GDS                +105.7       0            +12.0 (FF)   0        0 markers 70,184       9,230.8
+S1  sign-off of R1            +108.4       0            +11.1        0        0         70,184       9,230.8
 === ========================= ============ ============ ============ ======== ========= ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,
-``p4_place.rst``, ``r1_route.rst``. R1's WNS is ``core_clk`` after extraction; the one flow-only
+``p4_place.rst``, ``r1_route.rst``, ``s1_signoff.rst``. R1's WNS is ``core_clk`` after extraction; the one flow-only
 path from ``scan_en`` into ``cxl_clk`` misses by 0.4 ps there, and sign-off, which holds ``scan_en``
 at 0 in the functional mode, reads +108.4 ps.
