@@ -2,6 +2,12 @@
 source [file dirname [info script]]/settings.tcl
 load_stage_corners $results/5_route.odb
 
+# Pin-side keep-outs
+# The clock tree stage's keep-outs beside the copy buffers would stay empty
+# under fill and cut their rows off the end-cap taps, so they go first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

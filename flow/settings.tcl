@@ -72,10 +72,14 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.48 pitch 21.6 offset 2.0}
-set mesh_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set mesh_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set mesh_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set mesh_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 # Keeps the last M5 pair inside the supply pins of both macro widths
 set macro_strap_offset 1.0
+# Copy buffer straps stop 1 um (M5) and 2 um (M7) short of either macro
+# edge, so that they stay clear of the pin ends in both orientations.
+set buffer_strap_m5 {width 0.12 spacing 0.072 pitch 1.35 offset 1.0 count 5}
+set buffer_strap_m7 {width 0.544 spacing 0.48 pitch 2.7 offset 2.3 count 2}
 # Inside the row keep-out, so that the first rail beside a macro still meets
 # the core straps
 set macro_grid_halo 1.0
