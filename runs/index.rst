@@ -4,18 +4,21 @@ Runs
 One row a run that decided something. Slacks are at the slow corner with 5% OCV; "ideal" means before
 the clock tree. Area is standard-cell area without the 19,100.9 um2 of macros.
 
-=== ========================= ============ ============ ============ ======== ========= ============ ============
-Run Stage reached             WNS (ps)     TNS (ps)     Hold (ps)    Overflow DRC       Cells        Area (um2)
-=== ========================= ============ ============ ============ ======== ========= ============ ============
-P1  placement, trial netlist  -2,305.7     -3,758,775   not run      not run  not run   128,518      15,353.3
-P2  placement, bank fences    not recorded -447         not run      not run  not run   not recorded not recorded
-P3  placement, SLVT in repair -18.4        not recorded not run      not run  not run   not recorded not recorded
-P4  placement of record       +45.2        0            -4.9 (ideal) 0        not run   74,721       9,129.8
-R1  final, GDS                +105.7       0            +12.0 (FF)   0        0 markers 70,184       9,230.8
-S1  sign-off of R1            +108.4       0            +11.1        0        0         70,184       9,230.8
-=== ========================= ============ ============ ============ ======== ========= ============ ============
+=== ============== ========================= ============ ============ ============ ======== ========== ============ ============
+Run Commit         Stage reached             WNS (ps)     TNS (ps)     Hold (ps)    Overflow DRC        Cells        Area (um2)
+=== ============== ========================= ============ ============ ============ ======== ========== ============ ============
+P1  before 286ebdd placement, trial netlist  -2,305.7     -3,758,775   not run      not run  not run    128,518      15,353.3
+P2  before 286ebdd placement, bank fences    not recorded -447         not run      not run  not run    not recorded not recorded
+P3  before 286ebdd placement, SLVT in repair -18.4        not recorded not run      not run  not run    not recorded not recorded
+P4  dc07aad        placement of record       +45.2        0            -4.9 (ideal) 0        not run    74,721       9,129.8
+R1  c7f4cde        final, GDS                +105.7       0            +12.0 (FF)   0        0 markers  70,184       9,230.8
+S1  c7f4cde        sign-off of R1            +108.4       0            +11.1        0        0          70,184       9,230.8
+S2  b10dbaa        final and sign-off        +28.9        0            +8.3         0        38 markers 71,272       9,294.3
+R2  2625fbe        final (grid, fill)        +25.4        0            +9.4 (FF)    0        24 markers not recorded not recorded
+=== ============== ========================= ============ ============ ============ ======== ========== ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,
-``p4_place.rst``, ``r1_route.rst``, ``s1_signoff.rst``. R1's WNS is ``core_clk`` after extraction; the one flow-only
+``p4_place.rst``, ``r1_route.rst``, ``s1_signoff.rst``, ``s2_signoff.rst``, ``r2_grid.rst``. The commit is the one whose RTL and
+flow made the run (P1 to P3 ran on scripts under development, P4 on the RTL of dc07aad with the flow of b33c68e). R1's WNS is ``core_clk`` after extraction; the one flow-only
 path from ``scan_en`` into ``cxl_clk`` misses by 0.4 ps there, and sign-off, which holds ``scan_en``
 at 0 in the functional mode, reads +108.4 ps.

@@ -1,0 +1,24 @@
+name,figure,value
+dte,bench_copy_rate_pct,100
+dte,bench_cycles,47228
+dte,bench_idle_end_ns,2027.6
+dte,bench_idle_start_ns,27.8
+dte,bench_load_end_ns,26026.3
+dte,bench_load_start_ns,3806.3
+dte,bench_log_rate_pct,100
+dte,bench_one_bank_log_rate_pct,98.6
+dte,bench_pass0_copy_rate_pct,100
+dte,bench_stride_log_rate_pct,100
+dte,cell_area_um2,9294.3
+dte,core_area_um2,51960.2
+dte,die_area_um2,53987.4
+dte,excepted_endpoints,152
+dte,exceptions,8
+dte,hold_slack_ns,0.008258
+dte,max_delays_ns,1
+dte,period_ns,1.111
+dte,power_mw,152.079
+dte,setup_slack_ns,0.028878
+dte,synth_cells,62032
+dte,timed_endpoints,44338
+dte,wire_length_um,653344
