@@ -2,6 +2,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# Content stamps
+# A stamp is rewritten only when its file's content changes, so a stage that
+# depends on stamps is redone on a change of content, never on a date alone.
+STAMP_DIR := build/stamps
+stamps = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
@@ -28,7 +34,7 @@ ci-floorplan: check_floorplan check_floorplan_bad check_guards_bad
 # Netlist of the placed design, scan chains included
 place-netlist: $(PNR_DIR)/4_place.v
 
-$(PNR_DIR)/4_place.v: $(PNR_DIR)/4_place.odb flow/netlist.tcl
+$(PNR_DIR)/4_place.v: $(call stamps,$(PNR_DIR)/4_place.odb flow/netlist.tcl)
 	NETLIST_STAGE=4_place $(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/4_place_netlist.log flow/netlist.tcl
 
 equivalence-place: $(PNR_DIR)/4_place.v
@@ -37,3 +43,11 @@ equivalence-place: $(PNR_DIR)/4_place.v
 # The whole sign-off, outside CI: synthesis and layout to GDS, then the command
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS)
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:

@@ -14,6 +14,9 @@ PNR_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) \
   SDC_FILE=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) SCAN_EN_FREE=1
 PNR_RUN = $(PNR_ENV) $(PNR_BATCH)
 
+# Every stage reads the settings and the guards.
+FLOW_COMMON = flow/settings.tcl flow/guards.tcl $(PNR_SDC) constraints/dte_common.sdc
+
 .PHONY: floorplan pdn scan place cts grt route final gds picture check_floorplan check_floorplan_bad
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -27,34 +30,34 @@ route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) flow/settings.tcl flow/floorplan.tcl \
-  flow/macros.tcl flow/fences.tcl flow/pins.tcl
+$(PNR_DIR)/1_floorplan.odb: $(call stamps,$(PNR_NETLIST) $(FLOW_COMMON) \
+  flow/floorplan.tcl flow/macros.tcl flow/fences.tcl flow/pins.tcl)
 	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
 	mkdir -p $(PNR_DIR)/logs
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl
+$(PNR_DIR)/2_pdn.odb: $(call stamps,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/2_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl
+$(PNR_DIR)/3_scan.odb: $(call stamps,$(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON))
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/3_scan.log flow/scan_swap.tcl
 
-$(PNR_DIR)/4_1_stitch.odb: $(PNR_DIR)/3_scan.odb flow/scan_stitch.tcl
+$(PNR_DIR)/4_1_stitch.odb: $(call stamps,$(PNR_DIR)/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/4_1_stitch.log flow/scan_stitch.tcl
 
-$(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_1_stitch.odb flow/place.tcl
+$(PNR_DIR)/4_place.odb: $(call stamps,$(PNR_DIR)/4_1_stitch.odb flow/place.tcl $(FLOW_COMMON))
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/4_place.log flow/place.tcl
 
-$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb flow/cts.tcl flow/report.tcl
+$(PNR_DIR)/5_cts.odb: $(call stamps,$(PNR_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON) flow/report.tcl)
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/5_cts.log flow/cts.tcl
 
-$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_cts.odb flow/global_route.tcl flow/report.tcl
+$(PNR_DIR)/5_1_grt.odb: $(call stamps,$(PNR_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON) flow/report.tcl)
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/5_1_grt.log flow/global_route.tcl
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb flow/route.tcl
+$(PNR_DIR)/5_route.odb: $(call stamps,$(PNR_DIR)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON))
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/5_route.log flow/route.tcl
 
-$(PNR_DIR)/6_final.def: $(PNR_DIR)/5_route.odb flow/final.tcl flow/report.tcl
+$(PNR_DIR)/6_final.def: $(call stamps,$(PNR_DIR)/5_route.odb flow/final.tcl $(FLOW_COMMON) flow/report.tcl)
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/6_final.log flow/final.tcl
 
 # GDS merge of the final DEF with the cells' layouts. The SRAMs have no
@@ -68,7 +71,7 @@ LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 LAYOUT_GDS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def
+$(PNR_DIR)/6_final.gds: $(call stamps,$(PNR_DIR)/6_final.def)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(PNR_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(PNR_DIR)
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=dte_top -rd in_def=$(PNR_DIR)/6_final.def \
@@ -77,7 +80,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def
 	  || { rm -f $@; tail -20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
 # Drawn at 0.2 um a pixel and halved, which keeps the file under 200 kB
-$(PICTURE): $(PNR_DIR)/4_place.odb flow/picture.tcl
+$(PICTURE): $(call stamps,$(PNR_DIR)/4_place.odb flow/picture.tcl)
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) PICTURE=$(PNR_DIR)/placement_full.png \
 	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl

@@ -74,3 +74,46 @@ foreach name $buffers {
 foreach name [concat $banks $buffers] {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Write-mask ties
+# Every write-mask pin of a copy buffer is tied high. One tie cell a buffer,
+# beside the middle of its mask pins, drives all 64 of them on one net that
+# repair leaves alone. One tie a pin put 512 cells and nets into the pin
+# edges, where they crowded the router's access to the data pins.
+set tie_master [[ord::get_db] findMaster $tie_high_master]
+set tie_offset [expr {round($tie_pin_distance * $dbu)}]
+set index 0
+foreach name $buffers {
+  set inst [$block findInst $name]
+  set net [odb::dbNet_create $block write_mask_tie_$index]
+  set tie [odb::dbInst_create $block $tie_master write_mask_tie_$index]
+  [$tie findITerm H] connect $net
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+    $iterm disconnect
+    $iterm connect $net
+    set box [$iterm getBBox]
+    set low [expr {$low eq {} ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq {} ? [$box yMax] : max($high, [$box yMax])}]
+  }
+  if {$low eq {}} {
+    error "$name has no write-mask pins"
+  }
+  set box [$inst getBBox]
+  set row [expr {round($row_height * $dbu)}]
+  set site [expr {round($site_width * $dbu)}]
+  set y [expr {[$core yMin] + ((($low + $high) / 2 - [$core yMin]) / $row) * $row}]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x [expr {[$box xMin] - $tie_offset - [$tie_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $tie_offset}]
+  }
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr index
+}

@@ -184,6 +184,10 @@ proc free_output {name} {
 }
 
 # Stitch. Every SDFH stage inverts, so the record notes each chain's parity.
+# The last flop of a chain can also feed logic, so each scan output gets a
+# buffer of its own beside its pin.
+set core [$block getCoreArea]
+set scan_out_master [[ord::get_db] findMaster $port_buffer_cell]
 file mkdir $results/reports
 set record [open $results/scan_chains.txt w]
 set index 0
@@ -198,7 +202,17 @@ foreach item $chain_list {
       [$inst findITerm QN] connect $previous
     }
   }
-  [free_output scan_out\[$index\]] connect $previous
+  set port [free_output scan_out\[$index\]]
+  set buffer [odb::dbInst_create $block $scan_out_master scan_out_buffer_$index]
+  set buffered [odb::dbNet_create $block scan_out_buffered_$index]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $buffered
+  $port connect $buffered
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$scan_out_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$scan_out_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts $record "chain $index clock $clock length [llength $chain] inverting [expr {[llength $chain] % 2}]"
   foreach inst $chain {
     puts $record "  [$inst getName]"
@@ -234,5 +248,6 @@ foreach item $chain_list {
 }
 close $summary
 
+global_connect
 guard_supplies
 write_db $results/4_1_stitch.odb

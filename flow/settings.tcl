@@ -50,6 +50,8 @@ set buffer_south_margin 10.0
 set buffer_east_margin 24.0
 set macro_halo_x 2.0
 set macro_halo_y 2.0
+set tie_high_master TIEHIx1_ASAP7_75t_R
+set tie_pin_distance 5.0
 
 # Pins
 set pin_layer_horizontal M4
@@ -119,7 +121,7 @@ set clock_max_skew 30
 # Root gates sit this far inside the core edge beside their clock port
 set root_gate_inset 3.0
 
-# Input ports that meet logic get this buffer, the driver that the
+# Input ports that meet logic and the scan outputs get this buffer, the driver that the
 # constraints assume
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
@@ -129,6 +131,9 @@ set setup_margin 0
 
 # Routing
 set global_route_adjustment 0.15
+# Global routing capacity taken out along each copy buffer pin edge
+set pin_edge_band 3.0
+set pin_edge_adjustment {M4 0.5 M5 0.5}
 set detailed_route_end_iteration 64
 set reroute_rounds 4
 set reroute_window_um 1.5
