@@ -39,7 +39,7 @@ endef
 
 synth: $(SYN_DIR)/dte_top.v
 
-$(SYN_DIR)/dte_top.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk design.json
+$(SYN_DIR)/dte_top.v: $(call stamps,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk design.json)
 	$(call run_synthesis,$(SYN_DIR),$(SYN_PARAMS))
 
 # IN_FLIGHT trial sizes, as overrides of the top's parameter
@@ -47,7 +47,7 @@ SYN_SIZES ?= 40 48
 
 synth-sizes: $(SYN_DIR)/dte_top.v $(foreach size,$(SYN_SIZES),$(SYN_DIR)/in_flight_$(size)/dte_top.v)
 
-$(SYN_DIR)/in_flight_%/dte_top.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk design.json
+$(SYN_DIR)/in_flight_%/dte_top.v: $(call stamps,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk design.json)
 	$(call run_synthesis,$(SYN_DIR)/in_flight_$*,IN_FLIGHT=$*)
 
 # Equivalence of a netlist with the RTL
