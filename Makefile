@@ -9,17 +9,21 @@ STAMP_DIR := build/stamps
 stamps = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 
 include tools/tools.mk
+include tools/scan_shift.mk
+include tools/reset_x.mk
 include flow/flow.mk
 include model/model.mk
+include checks/scan_shift.mk
+include checks/reset_x.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early ci-floorplan place-netlist equivalence-place signoff
+.PHONY: ci ci-function ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function place equivalence-place ci-early ci-floorplan
+ci: ci-function reset-x reset-x-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -30,6 +34,10 @@ ci-early: $(PNR_DIR)/4_place.def
 	  --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
 
 ci-floorplan: check_floorplan check_floorplan_bad check_guards_bad
+
+# Scan shift through every chain of the placed netlist, and the check's bad cases
+ci-scan: $(PNR_DIR)/4_place.v
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(PNR_DIR)/4_place.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt
 
 # Netlist of the placed design, scan chains included
 place-netlist: $(PNR_DIR)/4_place.v
