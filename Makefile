@@ -12,9 +12,11 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_x.mk
 include flow/flow.mk
+include tools/power.mk
 include model/model.mk
 include checks/scan_shift.mk
 include checks/reset_x.mk
+include checks/power.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml
@@ -23,7 +25,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function reset-x reset-x-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function reset-x reset-x-bad slvt-bad outline-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -48,9 +50,21 @@ $(PNR_DIR)/4_place.v: $(call stamps,$(PNR_DIR)/4_place.odb flow/netlist.tcl)
 equivalence-place: $(PNR_DIR)/4_place.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/4_place.v EQ_DIR=$(PNR_DIR)/eq
 
-# The whole sign-off, outside CI: synthesis and layout to GDS, then the command
-signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS)
+# The whole sign-off, outside CI: synthesis and layout to GDS, then the command and the
+# project's own checks on the final layout. Every part runs, and the target fails if one failed.
+SIGNOFF_OPTIONS ?=
+SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-idle power-idle-bad slvt outline
+SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
+  RESET_X_NETLIST=$(PNR_DIR)/6_final.v POWER_NETLIST=$(PNR_DIR)/6_final.v POWER_DEF=$(PNR_DIR)/6_final.def \
+  POWER_SPEF=$(PNR_DIR)/6_final.spef
+
+signoff: final layout-picture
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$script $(SIGNOFF_SCRIPT_FILES) || { echo "check $$script failed"; status=1; }; \
+	done; \
+	exit $$status
 
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(dir $@)

@@ -22,6 +22,7 @@ write_verilog $results/6_final.v
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
 read_tree_constraints
 source [file dirname [info script]]/report.tcl
 stage_report final

@@ -8,6 +8,7 @@ PNR_SDC ?= constraints/dte_func.sdc
 OPENROAD ?= openroad
 CONVERT ?= convert
 PICTURE ?= doc/figures/placement.png
+LAYOUT_PICTURE ?= doc/figures/layout.png
 
 # scan_en stays free in the layout, so that shift paths get hold repair too.
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) \
@@ -17,13 +18,14 @@ PNR_RUN = $(PNR_ENV) $(PNR_BATCH)
 # Every stage reads the settings and the guards.
 FLOW_COMMON = flow/settings.tcl flow/guards.tcl $(PNR_SDC) constraints/dte_common.sdc
 
-.PHONY: floorplan pdn scan place cts grt route final gds picture check_floorplan check_floorplan_bad
+.PHONY: floorplan pdn scan place cts grt route final gds picture layout-picture check_floorplan check_floorplan_bad
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 scan: $(PNR_DIR)/4_1_stitch.odb
 place: $(PNR_DIR)/4_place.odb
 picture: $(PICTURE)
+layout-picture: $(LAYOUT_PICTURE)
 cts: $(PNR_DIR)/5_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_route.odb
@@ -79,12 +81,18 @@ $(PNR_DIR)/6_final.gds: $(call stamps,$(PNR_DIR)/6_final.def)
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
-# Drawn at 0.2 um a pixel and halved, which keeps the file under 200 kB
+# Drawn at 0.2 um a pixel and halved, which keeps each file under 200 kB
 $(PICTURE): $(call stamps,$(PNR_DIR)/4_place.odb flow/picture.tcl)
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) PICTURE=$(PNR_DIR)/placement_full.png \
-	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl
+	  PICTURE_STAGE=place $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl
 	$(CONVERT) $(PNR_DIR)/placement_full.png -filter Box -resize 50% -dither None -colors 32 $(PICTURE)
+
+$(LAYOUT_PICTURE): $(call stamps,$(PNR_DIR)/6_final.def flow/picture.tcl)
+	mkdir -p $(dir $(LAYOUT_PICTURE))
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) PICTURE=$(PNR_DIR)/layout_full.png \
+	  PICTURE_STAGE=final $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl
+	$(CONVERT) $(PNR_DIR)/layout_full.png -filter Box -resize 50% -dither None -colors 32 $(LAYOUT_PICTURE)
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check_floorplan: $(PNR_DIR)/4_place.odb

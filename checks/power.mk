@@ -1,0 +1,124 @@
+# Idle and load power, SLVT share and outline of the final layout
+# $(POWER_SIM), $(POWER_PNR) and their options come from tools/power.mk.
+
+POWER_NETLIST ?= build/pnr/6_final.v
+POWER_DEF ?= build/pnr/6_final.def
+POWER_SPEF ?= build/pnr/6_final.spef
+POWER_DIR := build/power
+POWER_SDC := constraints/dte_func.sdc
+POWER_TEST := +test=workload
+POWER_SIM_SECONDS ?= 3600
+
+POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+POWER_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+POWER_CELL_MODELS := $(foreach flavor,R L SL,$(POWER_DIR)/cells/cells_$(flavor).v) $(POWER_DIR)/cells/physical.v
+POWER_CELL_LEFS = $(LAYOUT_LEFS)
+
+# Slow-corner views, with scan flops of every flavor that the layout may have placed
+POWER_LIBS = $(SLOW_LIBS) $(foreach flavor,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+
+IDLE_RATIO_MAX := 0.15
+ANNOTATION_MIN := 0.90
+SLVT_SHARE_MAX := 0.28
+OUTLINE_ASPECT := 1.4 1.6
+
+.PHONY: power-idle power-idle-bad slvt slvt-bad outline outline-bad power-inputs
+
+# Record of the inputs
+# It is rewritten only when they change, so a switch to another netlist or SPEF redoes every run
+# even where the new files are older than the old results.
+$(POWER_DIR)/inputs.txt: power-inputs
+	mkdir -p $(POWER_DIR)
+	echo "$(POWER_NETLIST) $(POWER_SPEF) $(POWER_TEST)" | cmp -s - $@ \
+	  || echo "$(POWER_NETLIST) $(POWER_SPEF) $(POWER_TEST)" > $@
+
+# Cell models in three flavors
+$(POWER_CELL_MODELS) &: checks/power_idle.py checks/cells.py
+	mkdir -p $(POWER_DIR)/cells
+	python3 checks/power_idle.py models --out $(POWER_DIR)/cells $(addprefix --lef ,$(POWER_CELL_LEFS)) \
+	  $(POWER_KIT_MODELS)
+
+# Windows from the workload test on the RTL
+$(POWER_DIR)/windows.txt: $(POWER_DIR)/inputs.txt $(RTL_FILES) $(POWER_BENCH_FILES) $(POWER_MACRO_MODELS) $(POWER_CELL_MODELS)
+	$(if $(POWER_SIM),,$(error POWER_SIM is not set: include tools/power.mk))
+	timeout $(POWER_SIM_SECONDS) $(POWER_SIM) $(POWER_BENCH_FILES) $(RTL_FILES) $(POWER_MACRO_MODELS) \
+	  $(addprefix $(POWER_SIM_LIBRARY) ,$(POWER_CELL_MODELS)) --top dte_tb $(POWER_TEST) \
+	  > $(POWER_DIR)/rtl.log 2>&1 || { tail -20 $(POWER_DIR)/rtl.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_DIR)/rtl.log
+	python3 checks/power_idle.py windows $(POWER_DIR)/rtl.log --out $@
+
+# Gate-level activity of one window
+# The run must open its window at the same time as the RTL run, which shows that the netlist
+# went through the same cycles up to there.
+window_of = $$(awk '$$1 == "$(1)" {print $$2, $$3, $$4}' $(POWER_DIR)/windows.txt)
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.txt $(POWER_DIR)/windows.txt $(POWER_NETLIST) tb/dte_power_tb.sv $(POWER_BENCH_FILES) \
+  $(POWER_MACRO_MODELS) $(POWER_CELL_MODELS)
+	read -r from to from_ps <<< "$(call window_of,$*)"; \
+	timeout $(POWER_SIM_SECONDS) $(POWER_SIM) $(POWER_SIM_GATES) $(POWER_BENCH_FILES) tb/dte_power_tb.sv \
+	  $(POWER_NETLIST) $(POWER_MACRO_MODELS) $(addprefix $(POWER_SIM_LIBRARY) ,$(POWER_CELL_MODELS)) \
+	  $(POWER_SIM_TOPS) $(POWER_TEST) +activity_from_ns=$$from +activity_to_ns=$$to +activity_file=$@.part \
+	  $(call power_sim_states,$(POWER_DIR)/$*_states.saif,$$from_ps) \
+	  > $(POWER_DIR)/$*_sim.log 2>&1 || { tail -20 $(POWER_DIR)/$*_sim.log; exit 1; }
+	python3 checks/power_idle.py confirm $* $(POWER_DIR)/$*_sim.log --windows $(POWER_DIR)/windows.txt \
+	  --saif $(POWER_DIR)/$*_states.saif
+	mv $@.part $@
+
+.INTERMEDIATE: $(POWER_DIR)/idle.vcd $(POWER_DIR)/load.vcd
+
+# Power of one window
+power_env = POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_SDC) \
+  POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=dte_tb/dut
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.vcd $(POWER_DIR)/inputs.txt $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) checks/power_idle.tcl
+	$(if $(POWER_PNR),,$(error POWER_PNR is not set: include tools/power.mk))
+	read -r from to from_ps <<< "$(call window_of,$*)"; \
+	$(power_env) POWER_VCD=$< POWER_FROM_NS=$$from POWER_TO_NS=$$to POWER_RESULT=$@ \
+	  $(POWER_PNR) checks/power_idle.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
+
+power_judge = python3 checks/power_idle.py judge --ratio-max $(IDLE_RATIO_MAX) --annotation-min $(ANNOTATION_MIN)
+
+power-idle: $(POWER_DIR)/idle.power $(POWER_DIR)/load.power
+	$(power_judge) --idle $(POWER_DIR)/idle.power --load $(POWER_DIR)/load.power | tee $(POWER_DIR)/power_idle.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must reject an activity dump that names too few nets, an idle power above the
+# limit, and a gate-level run whose window opens elsewhere.
+power-idle-bad: $(POWER_NETLIST) $(POWER_SPEF) checks/power_idle.tcl
+	mkdir -p $(POWER_DIR)/bad
+	$(power_env) POWER_VCD=tests/cases/power_sparse.vcd POWER_FROM_NS=0 POWER_TO_NS=100 \
+	  POWER_RESULT=$(POWER_DIR)/bad/sparse.power $(POWER_PNR) checks/power_idle.tcl \
+	  > $(POWER_DIR)/bad/sparse_power.log 2>&1 || { tail -20 $(POWER_DIR)/bad/sparse_power.log; exit 1; }
+	! $(power_judge) --idle $(POWER_DIR)/bad/sparse.power --load tests/cases/power_ratio_load.txt \
+	  > $(POWER_DIR)/bad/sparse.txt
+	grep "FAIL annotation_idle" $(POWER_DIR)/bad/sparse.txt
+	! $(power_judge) --idle tests/cases/power_ratio_idle.txt --load tests/cases/power_ratio_load.txt \
+	  > $(POWER_DIR)/bad/ratio.txt
+	grep "FAIL idle_ratio" $(POWER_DIR)/bad/ratio.txt
+	! grep "FAIL annotation" $(POWER_DIR)/bad/ratio.txt
+	! python3 checks/power_idle.py confirm idle tests/cases/power_window_sim.txt \
+	  --windows tests/cases/power_window.txt > $(POWER_DIR)/bad/window.txt
+	grep "FAIL confirm" $(POWER_DIR)/bad/window.txt
+
+# SLVT share of the standard cells
+slvt: $(POWER_NETLIST)
+	python3 checks/cells.py slvt $(POWER_NETLIST) $(addprefix --lef ,$(POWER_CELL_LEFS)) --limit $(SLVT_SHARE_MAX)
+
+slvt-bad:
+	mkdir -p $(POWER_DIR)/bad
+	! python3 checks/cells.py slvt tests/cases/slvt_heavy.v $(addprefix --lef ,$(POWER_CELL_LEFS)) \
+	  --limit $(SLVT_SHARE_MAX) > $(POWER_DIR)/bad/slvt.txt
+	grep "FAIL slvt_share" $(POWER_DIR)/bad/slvt.txt
+
+# Outline and utilization of the core
+outline: $(POWER_DEF)
+	python3 checks/cells.py outline $(POWER_DEF) $(addprefix --lef ,$(POWER_CELL_LEFS)) --aspect $(OUTLINE_ASPECT)
+
+outline-bad:
+	mkdir -p $(POWER_DIR)/bad
+	! python3 checks/cells.py outline tests/cases/outline_tall.def $(addprefix --lef ,$(POWER_CELL_LEFS)) \
+	  --aspect $(OUTLINE_ASPECT) > $(POWER_DIR)/bad/outline.txt
+	grep "FAIL outline_long_edges" $(POWER_DIR)/bad/outline.txt
+	! grep "FAIL outline_aspect" $(POWER_DIR)/bad/outline.txt
