@@ -85,7 +85,7 @@ set tie_offset [expr {round($tie_pin_distance * $dbu)}]
 set index 0
 foreach name $buffers {
   set inst [$block findInst $name]
-  set net [odb::dbNet_create $block write_mask_tie_$index]
+  set net [odb::dbNet_create $block write_mask_high_$index]
   set tie [odb::dbInst_create $block $tie_master write_mask_tie_$index]
   [$tie findITerm H] connect $net
   set low {}
