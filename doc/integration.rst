@@ -41,6 +41,12 @@ running, so that the other domain sees the reset through its synchronizer and th
 empty on both sides. Either domain may be reset alone, and the Interface document says what the
 other domain then does.
 
+At power-up both pins must be asserted, each for the same 10 ns with both clocks running. A core
+reset alone does not clear the host FIFO's overflow count in the ``cxl_clk`` domain, so after a
+power-up without a cxl reset that count holds a random value, and the first pass marker can report
+lost host writes (header bit 49) that never happened. The four-state reset testbench
+(``tb/dte_reset_x_tb.sv``) shows this bit unknown in that case, on the RTL and on the routed netlist.
+
 Recalls and reads that the block issued before a core reset may still be answered afterwards. The
 block ignores those late answers, and the agent and the memory must drain them on their side. The
 DMA must treat a core reset as the end of the migration, because the block comes back disarmed with

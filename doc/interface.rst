@@ -618,7 +618,8 @@ be the rising edges of the domain's clock after the pin falls, and e1', e2' and 
 rises. The synchronized reset is high from e2 to e2'. The domain's registers take their reset values
 at e3 and keep them up to e3', where the first normal update happens. Both clocks must run during a
 reset, and a reset pin must stay low for at least 10 ns (eight cycles of ``cxl_clk``), so that the
-other domain sees the reset and both FIFO pointers restart at zero.
+other domain sees the reset and both FIFO pointers restart at zero. At power-up both pins must be
+asserted, because the host FIFO's overflow count in the CXL domain is cleared only by ``cxl_rst_n``.
 
 .. list-table::
    :header-rows: 1

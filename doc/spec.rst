@@ -919,3 +919,18 @@ Two Murphi models cover the protocol before the RTL: the messages of one line, a
 set-merge-claim pipeline, cycle by cycle (see Protocol models). The reference model and the
 self-checking testbench follow the Interface document, and the Design review table names the test or
 run that covers each finding.
+
+Besides the sign-off command, the project runs its own short checks on the layout: a scan shift
+simulation through all 16 chains (``checks/scan_shift.py``), a four-state reset run of the RTL and of
+the routed netlist (``tb/dte_reset_x_tb.sv``), and the SLVT share, the outline and the disarmed-idle
+power on the final database. The block is one flat level, so there is no timing across a hierarchy
+to check, and the sign-off command's timing is the block's whole timing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b10dbaa, the RTL of sign-off runs S2 and S3. Coverage over all testbench
+runs is 99.7% of lines and 99.4% of branches against a target of 90%, and it is checked in CI. From
+here on an RTL change needs a reason from a report, a review finding or a failing test, and the
+commit that makes it gives that reason. The final revision's change (see Final revision) is made as
+an ECO on the frozen design, with the RTL patch kept in ``eco/``.
