@@ -92,7 +92,7 @@ $(LAYOUT_PICTURE): $(call stamps,$(PNR_DIR)/6_final.def flow/picture.tcl)
 	mkdir -p $(dir $(LAYOUT_PICTURE))
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) PICTURE=$(PNR_DIR)/layout_full.png \
 	  PICTURE_STAGE=final $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl
-	$(CONVERT) $(PNR_DIR)/layout_full.png -filter Box -resize 50% -dither None -colors 32 $(LAYOUT_PICTURE)
+	$(CONVERT) $(PNR_DIR)/layout_full.png -filter Box -resize 50% -dither None -colors 32 -strip $(LAYOUT_PICTURE)
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check_floorplan: $(PNR_DIR)/4_place.odb

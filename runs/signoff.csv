@@ -9,16 +9,16 @@ dte,bench_log_rate_pct,100
 dte,bench_one_bank_log_rate_pct,98.6
 dte,bench_pass0_copy_rate_pct,100
 dte,bench_stride_log_rate_pct,100
-dte,cell_area_um2,9294.3
+dte,cell_area_um2,9282.43
 dte,core_area_um2,51960.2
 dte,die_area_um2,53987.4
 dte,excepted_endpoints,152
 dte,exceptions,8
-dte,hold_slack_ns,0.008258
+dte,hold_slack_ns,0.011399
 dte,max_delays_ns,1
 dte,period_ns,1.111
-dte,power_mw,152.079
-dte,setup_slack_ns,0.028878
+dte,power_mw,152.245
+dte,setup_slack_ns,0.046298
 dte,synth_cells,62032
 dte,timed_endpoints,44338
-dte,wire_length_um,653344
+dte,wire_length_um,635464
