@@ -420,7 +420,14 @@ reset. They are not cleared by ARM, so an event between the queuing of the final
 disarm (a command error, say) is reported in the first marker of the next armed period. An event in
 the cycles around the queuing of a marker is reported either in that marker or in the next one.
 Out-of-range writes are counted while armed, the ARM clear included, so that the counts of all
-markers add up to the out-of-range writes observed while armed, up to saturation.
+markers add up to the out-of-range writes observed while armed, up to saturation. Counting starts
+with device writes observed two cycles after the ARM transfer (the cycle after ARM takes effect),
+and host writes observed before the ARM transfer are never counted.
+
+A known fault of the frozen RTL breaks that sum in one corner: a device write observed exactly two
+cycles after the transfer of the final marker, or a host write observed just after it, waits in its
+port register behind the closed log or host gate and is counted in the first marker after the next
+ARM. The count is a diagnostic figure, and the testbench does not check that case.
 
 Order on the stream
 ~~~~~~~~~~~~~~~~~~~

@@ -920,6 +920,44 @@ set-merge-claim pipeline, cycle by cycle (see Protocol models). The reference mo
 self-checking testbench follow the Interface document, and the Design review table names the test or
 run that covers each finding.
 
+The sign-off command draws 30 mutants over all modules and 20 in control logic, and the testbench
+catches 29 and 19 of them (run of the bench change after S4). The checks below were added for the
+mutants that first survived, and each was seen to fail on its mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - What changes at the ports
+     - Test that catches it
+   * - Host FIFO overflow pulse stuck at 0
+     - No host-lost flag after an overflow
+     - ``hot_page``: a host burst overflows the FIFO, and the marker must flag it
+   * - Log gate enable stuck on
+     - A device out-of-range write in the cycle after ARM is counted
+     - ``region``: out-of-range writes around ARM
+   * - Host gate enable stuck on
+     - Host writes from before ARM are counted
+     - ``region``: out-of-range writes around ARM
+   * - Bank entry cleared in every cycle
+     - Sets are lost and ``dev_wr_hold`` stays high
+     - ``stride``: a burst into each bank
+   * - Starvation guard never reaches 4
+     - A scan is starved and the pass never ends under load
+     - ``stride``: one word of bank 8 kept busy through a scan pass
+   * - Bank reads in every free cycle
+     - ``dev_wr_hold`` rises in cycle 8 of a burst instead of 9
+     - ``stride``: bursts on both cycle parities
+   * - Claim grant counts the bank being taken
+     - The next claim take is one cycle later while the queue is empty, and the page still waits
+       behind the current page's copy, so no port changes in any run; claim order is free
+     - none
+   * - Address match of one bank entry stuck at 1
+     - A set goes into the word being read, but only when sets to two words of one bank are queued
+       during a read of a third, which needs a region far longer than a short run can copy
+     - none
+
 Besides the sign-off command, the project runs its own short checks on the layout: a scan shift
 simulation through all 16 chains (``checks/scan_shift.py``), a four-state reset run of the RTL and of
 the routed netlist (``tb/dte_reset_x_tb.sv``), and the SLVT share, the outline and the disarmed-idle

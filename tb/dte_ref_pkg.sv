@@ -503,8 +503,9 @@ package dte_ref_pkg;
     function void write_observed(longint cycle, bit [28:0] line, bit host);
       int page;
       page = page_of(line);
+      // ARM takes effect in the cycle after its transfer, and device writes count from the one after
       if (!in_range(line)) begin
-        if (armed && arm_cycle >= 0)
+        if (armed && arm_cycle >= 0 && (host || cycle > arm_cycle + 1))
           out_of_range.add(cycle, cycle + (host ? HOST_COUNT_LATENCY : DEVICE_COUNT_LATENCY));
         return;
       end

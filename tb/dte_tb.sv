@@ -1254,6 +1254,28 @@ module dte_tb;
     wait_cycles(60);
   endtask
 
+  // Out-of-range writes around an ARM presented to the idle engine in cycle A. Device writes count
+  // from A + 2, the cycle after the ARM takes effect, and host writes observed before A never count.
+  // The host writes go on until A - 2, so that any of them taken into the FIFO would still reach
+  // the range check after the engine has armed.
+  task automatic arm_with_edge_writes(int pages);
+    longint arm_cycle;
+    int markers;
+    markers = reference.markers_seen;
+    arm_cycle = core_cycle + 48;
+    send(opcode_command(OP_ARM), arm_cycle);
+    for (longint cycle = arm_cycle - 1; cycle <= arm_cycle + 2; cycle++)
+      device_at[cycle] = 29'(LINE_LIMIT + cycle % 64);
+    while (core_cycle < arm_cycle - 1) begin
+      if (host.directed.size() == 0)
+        host.directed.push_back(29'(LINE_LIMIT + 1024 + core_cycle % 64));
+      wait_cycles(1);
+    end
+    wait_markers(markers + 1, longint'(pages) * 4096 + 20000);
+    if (last_command_accept != arm_cycle)
+      fail($sformatf("ARM presented at cycle %0d was accepted at %0d", arm_cycle, last_command_accept));
+  endtask
+
   task automatic test_region();
     int first_page;
     int last_page;
@@ -1272,7 +1294,7 @@ module dte_tb;
     wait_cycles(40);
 
     do_command(region_command(1000, 999));
-    arm_and_copy(0);
+    arm_with_edge_writes(0);
     region_edge_writes(1000, 999);
     epoch(1'b0, 20000);
     epoch(1'b1, 20000);
@@ -1478,7 +1500,8 @@ module dte_tb;
     // other 254 words, and its reads between set operations let the queue grow to five sets. The
     // host writes at a low rate, because a queue held at the hold threshold stops line allocation
     // for as long as the load lasts. The host bound and the host FIFO are only specified while the
-    // host path runs free, so host writes are not bound here.
+    // host path runs free, so host writes are not bound here. A burst at the full host rate in the
+    // middle overflows the host FIFO, and a marker must report the lost observation.
     reference.host_bound_relaxed = 1'b1;
     reference.host_lost.spontaneous = 1'b1;
     for (int page = first_page; page <= last_page; page++)
@@ -1492,9 +1515,26 @@ module dte_tb;
     wait_cycles(20);
     device.rate = 1000;
     host.rate = 30;
+    wait_cycles(200);
+    host_overflow_burst(100);
     wait_markers(markers + 1, 20000);
     stop_traffic();
     final_pass_and_image();
+  endtask
+
+  // The host filter stage stalls while the bank's queue is at three sets or more, and a fixed
+  // rotation over more pages than the filter holds makes every host write a set
+  task automatic host_overflow_burst(int cycles);
+    longint start;
+    int rate;
+    start = core_cycle;
+    rate = host.rate;
+    host.shuffle = 1'b0;
+    host.rate = 1000;
+    wait_cycles(cycles);
+    host.rate = rate;
+    host.shuffle = 1'b1;
+    reference.host_lost.add(start, core_cycle + HOST_COUNT_LATENCY);
   endtask
 
   // Read errors on chosen lines, returned out of order
@@ -1533,7 +1573,8 @@ module dte_tb;
     final_pass_and_image();
   endtask
 
-  // Log rate at a 32 MB page stride, then device writes to many words of one bank
+  // Log rate at a 32 MB page stride, then device writes to many words of one bank, and bursts into
+  // every bank
   task automatic test_stride();
     int pool [$];
     int banks [int];
@@ -1590,6 +1631,55 @@ module dte_tb;
     wait_cycles(400);
     if (dev_wr_hold !== 1'b0)
       fail("dev_wr_hold stays high after the one-bank writes stop");
+
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_bursts(bank);
+  endtask
+
+  // Bursts of one device write a cycle to distinct words of one bank whose queue is empty. The
+  // first set is read in cycle 5 after the first write and the queue reaches the hold threshold
+  // in cycle 8, so dev_wr_hold rises in cycle 9 at the earliest and the bank takes 11 writes of the
+  // burst. The second burst starts on the other cycle parity, so that a read-modify-write rhythm
+  // tied to the parity cannot hide an early hold.
+  task automatic bank_bursts(int bank);
+    longint first_write;
+    device.shuffle = 1'b0;
+    first_write = core_cycle + 1;
+    bank_burst(bank, 5, 150);
+    if ((core_cycle + 1 - first_write) % 2 == 0)
+      wait_cycles(1);
+    bank_burst(bank, 15, 16);
+    device.shuffle = 1'b1;
+  endtask
+
+  // Pages of bank addresses 1 to 6, so that each run of six writes goes to six words, and 18 of
+  // them in a fixed rotation, so that every lookup misses the 16-entry filter
+  task automatic bank_burst(int bank, int first_bit, int cycles);
+    int pages [$];
+    longint first_write;
+    longint rise;
+    for (int i = 0; i < 3; i++)
+      for (int address = 1; address <= 6; address++)
+        pages.push_back(page_of_bank(bank, address, first_bit + 41 * i));
+    device.set_pool(pages, 1'b1);
+    device.rate = 1000;
+    first_write = core_cycle + 1;
+    rise = -1;
+    for (int i = 0; i < cycles; i++) begin
+      wait_cycles(1);
+      if (dev_wr_hold === 1'b1 && rise < 0)
+        rise = core_cycle - first_write;
+    end
+    stop_traffic();
+    $display("bank %0d burst of %0d cycles: dev_wr_hold rose in cycle %0d", bank, cycles, rise);
+    if (rise < 0)
+      fail($sformatf("dev_wr_hold never rose during a burst to bank %0d", bank));
+    else if (rise < 9)
+      fail($sformatf("dev_wr_hold rose %0d cycles after the first write of a burst to bank %0d, 9 at the earliest",
+                     rise, bank));
+    wait_cycles(60);
+    if (dev_wr_hold !== 1'b0)
+      fail($sformatf("dev_wr_hold stays high after the writes to bank %0d stop", bank));
   endtask
 
   // Reset while disarmed, then ARM: the first host writes must be logged and nothing else
@@ -1689,6 +1779,29 @@ module dte_tb;
       fail("the hot page was not copied again in the pass after its claim");
   endtask
 
+  // Writes that reach the bank while its scan reads other words, three cycles apart so that one
+  // of them meets a scan read. Their sets must wait for a read of their own word, and the next
+  // quiet pass copies exactly those pages.
+  task automatic probe_scan_meet(int word, int bits [$]);
+    longint close_cycle;
+    int markers;
+    pass_info scan;
+    wait_idle(60000);
+    wait_cycles(8);
+    markers = reference.markers_seen;
+    close_cycle = core_cycle + 4;
+    send(opcode_command(OP_EPOCH_CLOSE), close_cycle);
+    foreach (bits[i])
+      device_at[close_cycle + 80 + 3 * i] = {19'(word * 128 + bits[i]), 10'(rng.range(0, LINES_PER_PAGE - 1))};
+    wait_markers(markers + 1, 20000);
+    quiesce();
+    epoch(1'b0, 60000);
+    scan = reference.completed[reference.completed.size() - 1];
+    if (scan.pages != bits.size())
+      fail($sformatf("pass %0d copied %0d pages after writes to %0d during the previous scan",
+                     scan.number, scan.pages, bits.size()));
+  endtask
+
   // With no write and no copy, each bank reads its 256 words at two cycles a word
   task automatic probe_empty_pass();
     longint accept;
@@ -1701,6 +1814,32 @@ module dte_tb;
     $display("empty scan pass: marker %0d cycles after the command", elapsed);
     if (elapsed > EMPTY_PASS_CYCLES)
       fail($sformatf("empty scan pass took %0d cycles, %0d allowed", elapsed, EMPTY_PASS_CYCLES));
+  endtask
+
+  // The device keeps one word of the bank busy through a scan pass, from just after the scan has
+  // read it (bank address 1), with 17 pages in a fixed rotation so that a set reaches the bank in
+  // every cycle. The starvation guard gives the scan one read in five, so the bank reads its 256
+  // words within 2,560 cycles, and the pass must end well inside twice that while the load goes on.
+  task automatic probe_busy_word(int word);
+    int pages [$];
+    int markers;
+    longint start;
+    probe_region(word, 64, 80);
+    for (int bit_index = 64; bit_index <= 80; bit_index++)
+      pages.push_back(word * 128 + bit_index);
+    device.shuffle = 1'b0;
+    device.set_pool(pages, 1'b1);
+    wait_idle(60000);
+    markers = reference.markers_seen;
+    send(opcode_command(OP_EPOCH_CLOSE));
+    wait_commands();
+    start = core_cycle;
+    wait_cycles(20);
+    device.rate = 1000;
+    wait_markers(markers + 1, 5120);
+    stop_traffic();
+    device.shuffle = 1'b1;
+    $display("busy word %0d: scan pass ended %0d cycles after its command", word, core_cycle - start);
   endtask
 
   // A core reset ends a probe sooner than a final pass does
@@ -1724,6 +1863,7 @@ module dte_tb;
         probe_epoch(83, '{42}, 1'b0);
         probe_epoch(83, '{39, 40}, 1'b0);
         final_pass_and_image();
+        probe_busy_word(19);
       end
       // lowest dirty bit above the first group, and a bit alone high in the last group
       "find_first": begin
@@ -1742,6 +1882,7 @@ module dte_tb;
         probe_region(15, 8, 10);
         probe_epoch(15, '{9, 8}, 1'b0);
         probe_hot_page(15 * 128 + 9);
+        probe_scan_meet(15, '{8, 10});
         probe_disarm();
         probe_region(14, 35, 36);
         probe_epoch(14, '{35, 36}, 1'b1);
