@@ -17,6 +17,7 @@ include model/model.mk
 include checks/scan_shift.mk
 include checks/reset_x.mk
 include checks/power.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml

@@ -42,15 +42,17 @@ in Verilator on the RTL, with the bench's default seed for that run.
        page, and its last lines go out as the first lines of the next page.
      - ``dte_issue`` pushes a header record at each page start, and ``dte_copy`` labels lines by slot.
        A restart is one more record.
-     - Every bench run checks every header, and all twelve pass. ECO bench run, not built yet.
+     - Every bench run checks every header, and all twelve pass. Final revision (``eco/``): runs
+       ``+final=copy`` and ``+final=random`` restart pages and check every header.
    * - DR-4
      - serious
      - Final revision: a restart recalls and reads line 0 again while the controller still holds the
        device write that caused it, so the copy gets the old data.
      - A pending restart allocates line 0 again no earlier than C cycles after ``dev_wr_hold`` falls
        and C cycles after the write that caused it.
-     - ECO bench run, not built yet. Line model: ``line_final`` passes, ``line_plan_restart_wait``
-       fails without the wait after the write.
+     - Final revision: run ``+final=held`` (a write held in flight, restart after the hold falls)
+       and ``+final=copy``, which fails without the wait after the write. Line model:
+       ``line_final`` passes, ``line_plan_restart_wait`` fails without the wait after the write.
    * - DR-5
      - serious
      - A write observed while ``dev_wr_hold`` is high for another line is not yet committed when its
@@ -114,8 +116,9 @@ in Verilator on the RTL, with the bench's default seed for that run.
        lost.
      - In the final pass of the ECO, a page stays current until its last read data is accepted, and
        any device write to it until then restarts it.
-     - ECO bench run, not built yet. Line model: ``line_final`` passes, ``line_plan_page_release``
-       fails on the plan as written.
+     - Final revision: run ``+final=tail`` (hits after the last allocation), which fails when the
+       page is released at its last allocation. Line model: ``line_final`` passes,
+       ``line_plan_page_release`` fails on the plan as written.
    * - R2-3
      - serious
      - Steady sets that rotate over words of one bank take every RAM slot, because sets have priority.

@@ -908,9 +908,19 @@ from the design review (DR-3, DR-4 and R2-2) and from the line model.
   than C cycles after ``dev_wr_hold`` falls. With only the second wait, the new line 0 can be allocated
   within two cycles of the write, held by the new-line match, and read before the write commits.
 
-The change needs about 60 gates and two flops in ``dte_claim`` and ``dte_issue``, and the flow keeps
-room for about 400 added or moved cells beside the issue and header logic. The device write's line
-address already reaches ``dte_issue`` for the hazard match.
+The plan estimated about 60 gates and two flops in ``dte_claim`` and ``dte_issue``. The change as
+built (``eco/rtl.patch``) needs one flop, ``lines_done`` in ``dte_issue``, which stops allocation
+after line 1,023 while the page waits for its last read data, and about 85 gates: two 19-bit page
+compares (the head of the claim queue and the current page), the reload of the existing post-hold
+wait, which gives both waits of a restart, and the release term. Only the head of the claim queue is
+compared, because a page behind it is taken at least one whole page copy after any write to it. The
+flow keeps room for about 400 added or moved cells beside the issue and header logic.
+
+Two consequences follow from the rules. With steady device writes to the page being copied, the
+page restarts again and again and the final pass does not end, so the hypervisor must have stopped
+the tenant's writes. A restarted page counts once in the marker's page count for each run that
+starts from line 0, as its headers show. Draining the entry table at each page boundary costs about
+36 cycles a page in the final pass (an estimate, not a measured figure).
 
 Verification
 ------------
