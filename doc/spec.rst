@@ -931,7 +931,7 @@ self-checking testbench follow the Interface document, and the Design review tab
 run that covers each finding.
 
 The sign-off command draws 30 mutants over all modules and 20 in control logic, and the testbench
-catches 29 and 19 of them (run of the bench change after S4). The checks below were added for the
+catches 29 and 19 of them (run S5). The checks below were added for the
 mutants that first survived, and each was seen to fail on its mutant.
 
 .. list-table::
