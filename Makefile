@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/scan_shift.mk
 include tools/reset_x.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/power.mk
 include model/model.mk
 include checks/scan_shift.mk
@@ -26,7 +27,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function reset-x reset-x-bad slvt-bad outline-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function reset-x reset-x-bad slvt-bad outline-bad views-check-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -59,7 +60,7 @@ SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)
   RESET_X_NETLIST=$(PNR_DIR)/6_final.v POWER_NETLIST=$(PNR_DIR)/6_final.v POWER_DEF=$(PNR_DIR)/6_final.def \
   POWER_SPEF=$(PNR_DIR)/6_final.spef
 
-signoff: final layout-picture
+signoff: final layout-picture views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \

@@ -99,3 +99,12 @@ reason = "the host port logs whole pages, so the line within the page is not nee
 what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "every read is a single beat, so rlast is always high and carries no information"
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/dte_top.lef"
+built = "build/views/dte_top.lef"
+
+[[rebuilt]]
+committed = "views/dte_top_*.lib"
+built = "build/views/dte_top_*.lib"
