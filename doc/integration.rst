@@ -183,3 +183,13 @@ not used.
 The observe pins sit at x of 170 to 185 um in R0, and the AXI and recall pins east of them. The
 576-bit stream is the widest bus, so the DMA's input registers for each instance should sit close to
 its east edge.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views from its final layout into ``build/views``: the abstract
+(``dte_top.lef``), timing models at SS, TT and FF (``dte_top_SS.lib`` and so on), the netlist, the
+SPEF, the functional and shift SDC, and the GDS. The LEF and the Liberty files are also committed in
+``views/``, and ``views/README.rst`` gives the caveats of each view. The models carry the SRAMs'
+typical-only timing, so paths through an SRAM are estimates, and the GDS leaves the SRAM cells empty,
+since the kit has no layout for them. Core clock insertion at SS is 183 to 232 ps in the models.
