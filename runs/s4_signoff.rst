@@ -59,4 +59,6 @@ Stage reports of the layout (``build/pnr/reports``):
    final      slow setup wns 36.7, slow hold 44.1, fast hold 12.0 (flow extraction)
 
 The two placement misses are the bank RAM read into the find-first, which the repair after the clock
-tree closes. The DRC deck judged 116 of the die's 580 windows, drawn by the command's seed.
+tree closes. The DRC deck judged 116 of the die's 580 windows, drawn by the command's seed. Three
+more runs of the drc check alone on the same layout, with ``--seed 2``, ``3`` and ``4``, drew 116
+windows each and passed with no marker (about 15 minutes each with four to six jobs).
