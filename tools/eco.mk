@@ -9,3 +9,9 @@ define eco_simulate
 	  --threads $(ECO_SIM_THREADS) --build-threads $(ECO_SIM_THREADS) --cache $(ECO_DIR)/sim_cache \
 	  $(2) +period_ns=1.111 > $(3) 2>&1; echo $$? > $(3).status
 endef
+
+# Equivalence of the final revision's routed netlist with its RTL, guided by the stages of the
+# revised synthesis
+eco-equivalence:
+	$(MAKE) equivalence RTL_FILES="$(ECO_RTL_FILES)" EQ_NETLIST=$(ECO_PNR_DIR)/6_final.v \
+	  EQ_DIR=$(ECO_DIR)/eq EQ_STAGES=$(ECO_SYN_DIR)/stages
