@@ -24,14 +24,19 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
+.PHONY: ci ci-function ci-eco ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function reset-x reset-x-bad slvt-bad outline-bad views-check-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function ci-eco reset-x reset-x-bad slvt-bad outline-bad views-check-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function -j $(SIGNOFF_JOBS)
+
+# The final revision's design description and bench, on the patched copies
+ci-eco: eco-sources
+	$(SIGNOFF) run signoff/dte_eco.toml --only lock,design,bench,coverage \
+	  --out build/signoff/ci_eco -j $(SIGNOFF_JOBS)
 
 ci-early: $(PNR_DIR)/4_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def \
@@ -53,7 +58,8 @@ equivalence-place: $(PNR_DIR)/4_place.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/4_place.v EQ_DIR=$(PNR_DIR)/eq
 
 # The whole sign-off, outside CI: synthesis and layout to GDS, then the command and the
-# project's own checks on the final layout. Every part runs, and the target fails if one failed.
+# project's own checks on the final layout, then the same for the final revision's ECO on that
+# layout. Every part runs, and the target fails if one failed.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-idle power-idle-bad slvt outline
 SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
@@ -66,6 +72,7 @@ signoff: final layout-picture views
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$script $(SIGNOFF_SCRIPT_FILES) || { echo "check $$script failed"; status=1; }; \
 	done; \
+	$(MAKE) eco-signoff || { echo "the final revision's sign-off failed"; status=1; }; \
 	exit $$status
 
 $(STAMP_DIR)/%.sha256: % FORCE

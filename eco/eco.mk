@@ -55,3 +55,45 @@ eco-synth: eco-sources
 	$(call run_synthesis,$(ECO_SYN_DIR),$(SYN_PARAMS))
 	awk 'NR == FNR { base[$$1] = $$2; next } { printf "%-28s %8s %8s %+6d\n", $$1, base[$$1], $$2, $$2 - base[$$1] }' \
 	  $(SYN_DIR)/counts.txt $(ECO_SYN_DIR)/counts.txt
+
+# Layout of the final revision
+# The patch is taken between the base layout's netlist and the revised netlist, and the layout
+# script applies it to the base database. ECO_BASE_DIR may name a copy of a recorded base run.
+ECO_BASE_DIR ?= $(PNR_DIR)
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_PNR_RUN = $(PNR_ENV) RESULTS_DIR=$(ECO_PNR_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR) \
+  ECO_PATCH=$(ECO_PATCH_DIR)/patch.tsv $(PNR_BATCH)
+
+.PHONY: eco-patch eco-final eco-equivalence eco-signoff
+
+# The patch reads the Liberty views of every cell that the base layout or the revised netlist
+# can hold, which are those of the equivalence check.
+eco-patch: eco-synth $(ECO_BASE_DIR)/6_final.def
+	mkdir -p $(ECO_PATCH_DIR)
+	$(PYTHON) eco/netlist_patch.py --base $(ECO_BASE_DIR)/6_final.v --revised $(ECO_SYN_DIR)/dte_top.v \
+	  --liberty $(EQ_LIBS) --patch $(ECO_PATCH_DIR)/patch.tsv --report $(ECO_PATCH_DIR)/patch.rpt \
+	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	grep -E '^(attempt|cells|points)' $(ECO_PATCH_DIR)/patch.rpt
+
+# The GDS comes from the base flow's recipe, run on the ECO's folder with its DEF taken as made.
+eco-final: eco-patch
+	mkdir -p $(ECO_PNR_DIR)/logs
+	$(ECO_PNR_RUN) $(PNR_LOG_OPTION) $(ECO_PNR_DIR)/logs/6_eco.log flow/eco.tcl
+	$(MAKE) -o $(ECO_PNR_DIR)/6_final.def PNR_DIR=$(ECO_PNR_DIR) $(ECO_PNR_DIR)/6_final.gds
+	head -5 $(ECO_PNR_DIR)/reports/final.rpt
+	tail -2 $(ECO_PNR_DIR)/reports/final.rpt
+
+# Sign-off of the final revision, and the project's own checks on its layout
+ECO_SIGNOFF_SCRIPTS := scan-shift reset-x-netlist eco-equivalence
+ECO_SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
+  SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift RESET_X_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_X_DIR=$(ECO_DIR)/reset_x
+
+eco-signoff: eco-final
+	status=0; \
+	$(SIGNOFF) run signoff/dte_eco.toml -D layout=$(ECO_PNR_DIR) -D base=$(ECO_BASE_DIR) -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_OPTIONS) || status=1; \
+	for script in $(ECO_SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$script $(ECO_SIGNOFF_SCRIPT_FILES) || { echo "check $$script failed"; status=1; }; \
+	done; \
+	exit $$status
