@@ -85,9 +85,10 @@ eco-final: eco-patch
 	tail -2 $(ECO_PNR_DIR)/reports/final.rpt
 
 # Sign-off of the final revision, and the project's own checks on its layout
-ECO_SIGNOFF_SCRIPTS := scan-shift reset-x-netlist eco-equivalence
+ECO_SIGNOFF_SCRIPTS := scan-shift reset-x-netlist eco-equivalence slvt outline
 ECO_SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
-  SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift RESET_X_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_X_DIR=$(ECO_DIR)/reset_x
+  SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift RESET_X_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_X_DIR=$(ECO_DIR)/reset_x \
+  POWER_NETLIST=$(ECO_PNR_DIR)/6_final.v POWER_DEF=$(ECO_PNR_DIR)/6_final.def
 
 eco-signoff: eco-final
 	status=0; \
