@@ -117,3 +117,8 @@ min = 99.0
 [[goal]]
 figure = "bench_copy_rate_pct"
 min = 95.0
+
+# Outline at RTL freeze: 52% starting utilization, core 278.1 x 186.8 um, die 282.4 x 191.2 um.
+[[goal]]
+figure = "die_area_um2"
+max = 54000.0
