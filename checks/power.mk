@@ -4,34 +4,44 @@
 POWER_NETLIST ?= build/pnr/6_final.v
 POWER_DEF ?= build/pnr/6_final.def
 POWER_SPEF ?= build/pnr/6_final.spef
-POWER_DIR := build/power
+POWER_DIR ?= build/power
 POWER_SDC := constraints/dte_func.sdc
 POWER_TEST := +test=workload
 POWER_SIM_SECONDS ?= 3600
+POWER_LIMITS := signoff/dte.limits.toml
 
-POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+# RTL and bench of the revision under test
+POWER_DESIGN ?= design.json
+POWER_TB_DIR ?= tb
+power_design = $(shell python3 -c 'import json; d = json.load(open("$(POWER_DESIGN)")); print(" ".join($(1)))')
+POWER_RTL_FILES := $(call power_design,d["files"])
+POWER_BENCH_FILES := $(call power_design,d["bench"]["files"])
+POWER_MACRO_MODELS := $(POWER_TB_DIR)/models/fakeram_256x128.sv $(POWER_TB_DIR)/models/fakeregfile_128x64.sv
 POWER_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 POWER_CELL_MODELS := $(foreach flavor,R L SL,$(POWER_DIR)/cells/cells_$(flavor).v) $(POWER_DIR)/cells/physical.v
 POWER_CELL_LEFS = $(LAYOUT_LEFS)
 
-# Slow-corner views, with scan flops of every flavor that the layout may have placed
-POWER_LIBS = $(SLOW_LIBS) $(foreach flavor,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+# Views of each corner, with scan flops of every flavor that the layout may have placed
+# The SRAM views have no corner, so both corners read the same ones.
+POWER_CORNERS := TT SS
+POWER_LIBS_SS = $(SLOW_LIBS) $(foreach flavor,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+POWER_LIBS_TT = $(subst _SS_,_TT_,$(POWER_LIBS_SS))
 
 IDLE_RATIO_MAX := 0.15
 ANNOTATION_MIN := 0.90
 SLVT_SHARE_MAX := 0.28
 OUTLINE_ASPECT := 1.4 1.6
 
-.PHONY: power-idle power-idle-bad slvt slvt-bad outline outline-bad power-inputs
+.PHONY: power-idle power-idle-bad power-table slvt slvt-bad outline outline-bad power-inputs
 
 # Record of the inputs
 # It is rewritten only when they change, so a switch to another netlist or SPEF redoes every run
 # even where the new files are older than the old results.
+power_inputs = $(POWER_DESIGN) $(POWER_NETLIST) $(POWER_SPEF) $(POWER_TEST)
+
 $(POWER_DIR)/inputs.txt: power-inputs
 	mkdir -p $(POWER_DIR)
-	echo "$(POWER_NETLIST) $(POWER_SPEF) $(POWER_TEST)" | cmp -s - $@ \
-	  || echo "$(POWER_NETLIST) $(POWER_SPEF) $(POWER_TEST)" > $@
+	echo "$(power_inputs)" | cmp -s - $@ || echo "$(power_inputs)" > $@
 
 # Cell models in three flavors
 $(POWER_CELL_MODELS) &: checks/power_idle.py checks/cells.py
@@ -40,9 +50,10 @@ $(POWER_CELL_MODELS) &: checks/power_idle.py checks/cells.py
 	  $(POWER_KIT_MODELS)
 
 # Windows from the workload test on the RTL
-$(POWER_DIR)/windows.txt: $(POWER_DIR)/inputs.txt $(RTL_FILES) $(POWER_BENCH_FILES) $(POWER_MACRO_MODELS) $(POWER_CELL_MODELS)
+$(POWER_DIR)/windows.txt: $(POWER_DIR)/inputs.txt $(POWER_RTL_FILES) $(POWER_BENCH_FILES) $(POWER_MACRO_MODELS) \
+  $(POWER_CELL_MODELS)
 	$(if $(POWER_SIM),,$(error POWER_SIM is not set: include tools/power.mk))
-	timeout $(POWER_SIM_SECONDS) $(POWER_SIM) $(POWER_BENCH_FILES) $(RTL_FILES) $(POWER_MACRO_MODELS) \
+	timeout $(POWER_SIM_SECONDS) $(POWER_SIM) $(POWER_BENCH_FILES) $(POWER_RTL_FILES) $(POWER_MACRO_MODELS) \
 	  $(addprefix $(POWER_SIM_LIBRARY) ,$(POWER_CELL_MODELS)) --top dte_tb $(POWER_TEST) \
 	  > $(POWER_DIR)/rtl.log 2>&1 || { tail -20 $(POWER_DIR)/rtl.log; exit 1; }
 	grep -q "^BENCH PASS" $(POWER_DIR)/rtl.log
@@ -53,10 +64,10 @@ $(POWER_DIR)/windows.txt: $(POWER_DIR)/inputs.txt $(RTL_FILES) $(POWER_BENCH_FIL
 # went through the same cycles up to there.
 window_of = $$(awk '$$1 == "$(1)" {print $$2, $$3, $$4}' $(POWER_DIR)/windows.txt)
 
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.txt $(POWER_DIR)/windows.txt $(POWER_NETLIST) tb/dte_power_tb.sv $(POWER_BENCH_FILES) \
-  $(POWER_MACRO_MODELS) $(POWER_CELL_MODELS)
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.txt $(POWER_DIR)/windows.txt $(POWER_NETLIST) $(POWER_TB_DIR)/dte_power_tb.sv \
+  $(POWER_BENCH_FILES) $(POWER_MACRO_MODELS) $(POWER_CELL_MODELS)
 	read -r from to from_ps <<< "$(call window_of,$*)"; \
-	timeout $(POWER_SIM_SECONDS) $(POWER_SIM) $(POWER_SIM_GATES) $(POWER_BENCH_FILES) tb/dte_power_tb.sv \
+	timeout $(POWER_SIM_SECONDS) $(POWER_SIM) $(POWER_SIM_GATES) $(POWER_BENCH_FILES) $(POWER_TB_DIR)/dte_power_tb.sv \
 	  $(POWER_NETLIST) $(POWER_MACRO_MODELS) $(addprefix $(POWER_SIM_LIBRARY) ,$(POWER_CELL_MODELS)) \
 	  $(POWER_SIM_TOPS) $(POWER_TEST) +activity_from_ns=$$from +activity_to_ns=$$to +activity_file=$@.part \
 	  $(call power_sim_states,$(POWER_DIR)/$*_states.saif,$$from_ps) \
@@ -67,40 +78,78 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/inputs.txt $(POWER_DIR)/windows.txt $(POWER_NET
 
 .INTERMEDIATE: $(POWER_DIR)/idle.vcd $(POWER_DIR)/load.vcd
 
-# Power of one window
-power_env = POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_SDC) \
-  POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=dte_tb/dut
+# Power of one window at both corners
+# Both corners are one recipe on the same dump, which make removes only after the recipe ends.
+# $(1) corner
+power_env = POWER_LIBS="$(POWER_LIBS_$(1))" POWER_CORNER=$(1) POWER_NETLIST=$(POWER_NETLIST) \
+  POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=dte_tb/dut
 
-$(POWER_DIR)/%.power: $(POWER_DIR)/%.vcd $(POWER_DIR)/inputs.txt $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) checks/power_idle.tcl
+# $(1) window, $(2) corner
+define power_run
+	read -r from to from_ps <<< "$(call window_of,$(1))"; \
+	$(call power_env,$(2)) POWER_VCD=$(POWER_DIR)/$(1).vcd POWER_FROM_NS=$$from POWER_TO_NS=$$to \
+	  POWER_RESULT=$(POWER_DIR)/$(1)_$(2).power $(POWER_PNR) checks/power_idle.tcl \
+	  > $(POWER_DIR)/$(1)_$(2)_power.log 2>&1 || { tail -20 $(POWER_DIR)/$(1)_$(2)_power.log; exit 1; }
+endef
+
+$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/%_$(corner).power): $(POWER_DIR)/%.vcd $(POWER_DIR)/inputs.txt \
+  $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) checks/power_idle.tcl
 	$(if $(POWER_PNR),,$(error POWER_PNR is not set: include tools/power.mk))
-	read -r from to from_ps <<< "$(call window_of,$*)"; \
-	$(power_env) POWER_VCD=$< POWER_FROM_NS=$$from POWER_TO_NS=$$to POWER_RESULT=$@ \
-	  $(POWER_PNR) checks/power_idle.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
-	  || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
+	$(foreach corner,$(POWER_CORNERS),$(call power_run,$*,$(corner));)
 
+power_results = $(foreach corner,$(POWER_CORNERS),\
+  --corner $(corner) $(POWER_DIR)/idle_$(corner).power $(POWER_DIR)/load_$(corner).power)
 power_judge = python3 checks/power_idle.py judge --ratio-max $(IDLE_RATIO_MAX) --annotation-min $(ANNOTATION_MIN)
 
-power-idle: $(POWER_DIR)/idle.power $(POWER_DIR)/load.power
-	$(power_judge) --idle $(POWER_DIR)/idle.power --load $(POWER_DIR)/load.power | tee $(POWER_DIR)/power_idle.txt; \
-	  exit $${PIPESTATUS[0]}
+power-idle: $(foreach window,idle load,$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(window)_$(corner).power))
+	$(power_judge) $(power_results) | tee $(POWER_DIR)/power_idle.txt; exit $${PIPESTATUS[0]}
 
-# The check must reject an activity dump that names too few nets, an idle power above the
-# limit, and a gate-level run whose window opens elsewhere.
+# Table of both windows at both corners, SRAM estimates included
+POWER_REVISION ?= base
+
+power-table: power-idle
+	python3 checks/power_idle.py table --revision "$(POWER_REVISION)" --limits $(POWER_LIMITS) \
+	  --ratio-max $(IDLE_RATIO_MAX) $(power_results) --out $(POWER_DIR)/power_table.rst
+	cat $(POWER_DIR)/power_table.rst
+
+# The check must reject an activity dump that names too few nets, views of another corner than the
+# run's, an idle power above the limit at one corner only, whichever is named first, results of
+# another corner than claimed, a gate-level run whose window opens elsewhere, and an SRAM without
+# an estimate.
 power-idle-bad: $(POWER_NETLIST) $(POWER_SPEF) checks/power_idle.tcl
 	mkdir -p $(POWER_DIR)/bad
-	$(power_env) POWER_VCD=tests/cases/power_sparse.vcd POWER_FROM_NS=0 POWER_TO_NS=100 \
+	$(call power_env,SS) POWER_VCD=tests/cases/power_sparse.vcd POWER_FROM_NS=0 POWER_TO_NS=100 \
 	  POWER_RESULT=$(POWER_DIR)/bad/sparse.power $(POWER_PNR) checks/power_idle.tcl \
 	  > $(POWER_DIR)/bad/sparse_power.log 2>&1 || { tail -20 $(POWER_DIR)/bad/sparse_power.log; exit 1; }
-	! $(power_judge) --idle $(POWER_DIR)/bad/sparse.power --load tests/cases/power_ratio_load.txt \
+	! $(power_judge) --corner SS $(POWER_DIR)/bad/sparse.power tests/cases/power_ratio_load.txt \
 	  > $(POWER_DIR)/bad/sparse.txt
-	grep "FAIL annotation_idle" $(POWER_DIR)/bad/sparse.txt
-	! $(power_judge) --idle tests/cases/power_ratio_idle.txt --load tests/cases/power_ratio_load.txt \
+	grep "FAIL annotation_idle_SS" $(POWER_DIR)/bad/sparse.txt
+	! $(call power_env,SS) POWER_CORNER=TT POWER_VCD=tests/cases/power_sparse.vcd POWER_FROM_NS=0 POWER_TO_NS=100 \
+	  POWER_RESULT=$(POWER_DIR)/bad/views.power $(POWER_PNR) checks/power_idle.tcl > $(POWER_DIR)/bad/views_power.log 2>&1
+	grep "is a view of corner SS, and the run is at TT" $(POWER_DIR)/bad/views_power.log
+	! $(power_judge) --corner SS tests/cases/power_ratio_idle.txt tests/cases/power_ratio_load.txt \
 	  > $(POWER_DIR)/bad/ratio.txt
 	grep "FAIL idle_ratio" $(POWER_DIR)/bad/ratio.txt
 	! grep "FAIL annotation" $(POWER_DIR)/bad/ratio.txt
+	! $(power_judge) --corner TT tests/cases/power_corner_idle_TT.txt tests/cases/power_corner_load_TT.txt \
+	  --corner SS tests/cases/power_ratio_idle.txt tests/cases/power_ratio_load.txt > $(POWER_DIR)/bad/corner.txt
+	grep "FAIL idle_ratio: at SS" $(POWER_DIR)/bad/corner.txt
+	! $(power_judge) --corner SS tests/cases/power_ratio_idle.txt tests/cases/power_ratio_load.txt \
+	  --corner TT tests/cases/power_corner_idle_TT.txt tests/cases/power_corner_load_TT.txt \
+	  > $(POWER_DIR)/bad/corner_swapped.txt
+	grep "FAIL idle_ratio: at SS" $(POWER_DIR)/bad/corner_swapped.txt
+	! $(power_judge) --corner TT tests/cases/power_ratio_idle.txt tests/cases/power_corner_load_TT.txt \
+	  > $(POWER_DIR)/bad/corner_label.txt
+	grep "FAIL judge: .* holds results of corner SS" $(POWER_DIR)/bad/corner_label.txt
 	! python3 checks/power_idle.py confirm idle tests/cases/power_window_sim.txt \
 	  --windows tests/cases/power_window.txt > $(POWER_DIR)/bad/window.txt
 	grep "FAIL confirm" $(POWER_DIR)/bad/window.txt
+	! python3 checks/power_idle.py table --revision bad --limits tests/cases/power_limits_sram.toml \
+	  --ratio-max $(IDLE_RATIO_MAX) \
+	  --corner TT tests/cases/power_corner_idle_TT.txt tests/cases/power_corner_load_TT.txt \
+	  --corner SS tests/cases/power_ratio_idle.txt tests/cases/power_ratio_load.txt \
+	  --out $(POWER_DIR)/bad/table.rst > $(POWER_DIR)/bad/table.txt
+	grep "FAIL table: .*fakeregfile_128x64" $(POWER_DIR)/bad/table.txt
 
 # SLVT share of the standard cells
 slvt: $(POWER_NETLIST)

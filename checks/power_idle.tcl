@@ -1,8 +1,9 @@
-# Power of the final netlist over one activity window, at the slow corner
-# Environment: POWER_LIBS, POWER_NETLIST, POWER_SDC, POWER_SPEF, POWER_VCD, POWER_SCOPE,
+# Power of the final netlist over one activity window, at one corner
+# Environment: POWER_LIBS, POWER_CORNER, POWER_NETLIST, POWER_SDC, POWER_SPEF, POWER_VCD, POWER_SCOPE,
 # POWER_FROM_NS, POWER_TO_NS, POWER_RESULT
 
-foreach name {POWER_LIBS POWER_NETLIST POWER_SDC POWER_SPEF POWER_VCD POWER_SCOPE POWER_FROM_NS POWER_TO_NS POWER_RESULT} {
+foreach name {POWER_LIBS POWER_CORNER POWER_NETLIST POWER_SDC POWER_SPEF POWER_VCD POWER_SCOPE POWER_FROM_NS
+  POWER_TO_NS POWER_RESULT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -14,7 +15,13 @@ foreach name {POWER_NETLIST POWER_SDC POWER_SPEF POWER_VCD} {
 }
 
 # Design and parasitics
+# A view named for another corner would mix corners in one result, so it stops the run. Views
+# without a corner in their name (the SRAMs') serve every corner.
+set corner $::env(POWER_CORNER)
 foreach lib $::env(POWER_LIBS) {
+  if {[regexp {_(SS|TT|FF)_} [file tail $lib] -> lib_corner] && $lib_corner ne $corner} {
+    error "[file tail $lib] is a view of corner $lib_corner, and the run is at $corner"
+  }
   read_liberty $lib
 }
 read_verilog $::env(POWER_NETLIST)
@@ -69,6 +76,14 @@ foreach group {Sequential Combinational Clock Macro} {
     }
     puts $result "${group}_$part $value"
   }
+}
+puts $result "corner $corner"
+set memories {}
+foreach memory [get_cells * -filter is_memory] {
+  dict incr memories [get_property $memory ref_name]
+}
+foreach master [lsort [dict keys $memories]] {
+  puts $result "instances_$master [dict get $memories $master]"
 }
 puts $result "pins_annotated $pins_annotated"
 puts $result "pins_total $pins_total"
