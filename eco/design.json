@@ -61,7 +61,7 @@
       "+test=visibility +seed=5",
       "+test=region +seed=6 +probe=set_queue +final=tail",
       "+test=backpressure +seed=7",
-      "+test=commands +seed=8",
+      "+test=commands +seed=8 +rate=final",
       "+test=hold +seed=9",
       "+test=hot_page +seed=10",
       "+test=read_error +seed=11 +probe=find_first +final=copy",

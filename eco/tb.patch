@@ -220,7 +220,34 @@
            end
 --- a/tb/dte_tb.sv
 +++ b/tb/dte_tb.sv
-@@ -1892,6 +1892,158 @@
+@@ -1921,6 +1921,7 @@
+     bit [28:0] written [$];
+     longint start;
+     longint next_write;
++    int restarts = 0;
+     pass_info final_copy;
+     if (!$value$plusargs("restart_interval=%d", interval))
+       interval = 2048;
+@@ -1971,10 +1972,14 @@
+     if (written.size() == 0)
+       fail("final pass ended before its first device write");
+ 
+-    // The base revision copies each page once and loses these writes
+-    check_final_copy(final_copy, pages.size());
+-    foreach (written[i])
+-      reference.exempt_line[written[i]] = 1'b1;
++    // Every write restarts its page once, and the reference checks each restart and the image
++    foreach (reference.restarts[page])
++      restarts += reference.restarts[page];
++    if (restarts != written.size())
++      fail($sformatf("%0d device writes restarted pages of the final pass %0d times", written.size(), restarts));
++    if (final_copy.pages != pages.size() + restarts || final_copy.lines < pages.size() * LINES_PER_PAGE)
++      fail($sformatf("final pass copied %0d lines in %0d page runs, %0d pages were dirty and %0d restarted",
++                     final_copy.lines, final_copy.pages, pages.size(), restarts));
+ 
+     $display("FIGURE final_restart_interval_cycles %0d", interval);
+     $display("FIGURE final_restart_copy_rate_pct %.2f", copy_rate(final_copy));
+@@ -1998,6 +2003,158 @@
      endcase
    endtask
  
@@ -379,10 +406,10 @@
    function automatic void read_timing();
      if (!$value$plusargs("period_ns=%f", core_period_ns))
        core_period_ns = 1.111;
-@@ -1938,6 +2090,7 @@
-     run_test();
-     if ($value$plusargs("probe=%s", probe_group))
+@@ -2046,6 +2203,7 @@
        run_probes(probe_group);
+     if ($value$plusargs("rate=%s", rate_group))
+       run_rates(rate_group);
 +    run_final_revision();
      finish_run();
    end

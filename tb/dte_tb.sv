@@ -100,6 +100,7 @@ module dte_tb;
   // Bench state
   string test_name;
   string probe_group;
+  string rate_group;
   int seed;
   int in_flight_for_rate;
   longint max_cycles;
@@ -1892,6 +1893,111 @@ module dte_tb;
     endcase
   endtask
 
+  // Copy rates of the final pass, with the agents of the workload run and a region of eight pages
+  // at the same place. The first final pass is quiet. The second needs a new ARM, and while it runs
+  // the device writes one line every `interval` cycles on average, each gap drawn from half to one
+  // and a half intervals so that the writes do not lock to the page boundaries. Each write goes to
+  // a line that the page being copied has recalled already, and waits while that page is in its
+  // last 64 lines, so that it meets the page and not the gap after it.
+  function automatic void check_final_copy(pass_info pass, int pages);
+    if (pass.pages != pages || pass.lines != pages * LINES_PER_PAGE)
+      fail($sformatf("final pass copied %0d lines in %0d pages, %0d pages were dirty",
+                     pass.lines, pass.pages, pages));
+  endfunction
+
+  task automatic dirty_and_stop(int pages [$]);
+    foreach (pages[i])
+      device.directed.push_back({pages[i][18:0], 10'(rng.range(0, LINES_PER_PAGE - 1))});
+    quiesce();
+    do_command(opcode_command(OP_STOP_AND_COPY));
+  endtask
+
+  task automatic final_pass_rates();
+    int first_page;
+    int last_page;
+    int interval;
+    int markers;
+    int pages [$];
+    bit [28:0] written [$];
+    longint start;
+    longint next_write;
+    pass_info final_copy;
+    if (!$value$plusargs("restart_interval=%d", interval))
+      interval = 2048;
+    first_page = 12 * 3 * 128 + 122;
+    last_page = first_page + 7;
+    for (int page = first_page; page <= last_page; page++)
+      pages.push_back(page);
+    do_command(region_command(first_page, last_page));
+
+    // quiet pass
+    arm_and_copy(pages.size());
+    markers = reference.markers_seen;
+    dirty_and_stop(pages);
+    wait_markers(markers + 1, 60000);
+    final_copy = reference.completed[reference.completed.size() - 1];
+    check_final_copy(final_copy, pages.size());
+    $display("FIGURE final_copy_rate_pct %.2f", copy_rate(final_copy));
+    wait_cycles(80);
+    reference.check_image(first_page, last_page);
+
+    // pass with writes
+    arm_and_copy(pages.size());
+    markers = reference.markers_seen;
+    dirty_and_stop(pages);
+    start = core_cycle;
+    next_write = -1;
+    while (reference.markers_seen == markers) begin
+      wait_cycles(1);
+      if (core_cycle - start > 60000) begin
+        fail("final pass with device writes did not end within 60000 cycles");
+        finish_run();
+      end
+      if (reference.allocation.size() == 0)
+        continue;
+      if (next_write < 0) begin
+        next_write = core_cycle + rng.range(interval / 2, interval * 3 / 2);
+      end else if (core_cycle >= next_write && reference.allocation[$].line[9:0] < 10'd960) begin
+        bit [28:0] latest;
+        latest = reference.allocation[$].line;
+        written.push_back({latest[28:10], 10'(rng.range(0, int'(latest[9:0])))});
+        device_at[core_cycle + 1] = written[$];
+        next_write = core_cycle + rng.range(interval / 2, interval * 3 / 2);
+      end
+    end
+    final_copy = reference.completed[reference.completed.size() - 1];
+    $display("final pass with writes: %0d writes, one in %0d cycles, %0d lines streamed for %0d pages",
+             written.size(), interval, final_copy.lines, pages.size());
+    if (written.size() == 0)
+      fail("final pass ended before its first device write");
+
+    // The base revision copies each page once and loses these writes
+    check_final_copy(final_copy, pages.size());
+    foreach (written[i])
+      reference.exempt_line[written[i]] = 1'b1;
+
+    $display("FIGURE final_restart_interval_cycles %0d", interval);
+    $display("FIGURE final_restart_copy_rate_pct %.2f", copy_rate(final_copy));
+    $display("FIGURE final_restart_net_rate_pct %.2f", final_copy.lines == 0 ? 0.0 :
+             copy_rate(final_copy) * real'(pages.size() * LINES_PER_PAGE) / real'(final_copy.lines));
+    quiesce();
+    wait_cycles(80);
+    reference.check_image(first_page, last_page);
+  endtask
+
+  task automatic run_rates(string group);
+    if (reference.armed)
+      probe_disarm();
+    exact_agents();
+    stop_traffic();
+    read_error_per_thousand = 0;
+    commit_late = 1'b0;
+    case (group)
+      "final": final_pass_rates();
+      default: fail($sformatf("unknown rate group %s", group));
+    endcase
+  endtask
+
   function automatic void read_timing();
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.111;
@@ -1938,6 +2044,8 @@ module dte_tb;
     run_test();
     if ($value$plusargs("probe=%s", probe_group))
       run_probes(probe_group);
+    if ($value$plusargs("rate=%s", rate_group))
+      run_rates(rate_group);
     finish_run();
   end
 
