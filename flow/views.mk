@@ -13,6 +13,30 @@ VIEW_FILES := $(VIEW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DESIGN)
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(VIEW_CHECK_BUILT)
+	$(VIEW_MANIFEST)
+
+# Both revisions, each from its own final layout, which must have been built
+VIEW_REVISION ?= base
+ECO_VIEWS_DIR := build/eco/views
+
+.PHONY: views-all
+
+views-all:
+	$(MAKE) views
+	$(MAKE) views PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=final
+
+# Manifest
+# One row a file: its content hash, the revision, the commit of the checkout (marked "modified" when
+# the tree differs from it) and the run that made it, given as RUN_NAME on make's command line.
+RUN_NAME ?= unrecorded
+VIEW_MANIFEST = { \
+  commit=$$(git rev-parse --short=12 HEAD 2>/dev/null || echo unknown); \
+  git diff --quiet HEAD 2>/dev/null || commit="$$commit-modified"; \
+  printf '%s\t%s\t%s\t%s\t%s\n' file sha256 revision commit run; \
+  for file in $(VIEW_FILES); do \
+    printf '%s\t%s\t%s\t%s\t%s\n' $$file $$(sha256sum < $(VIEWS_DIR)/$$file | cut -d' ' -f1) \
+      $(VIEW_REVISION) $$commit $(RUN_NAME); \
+  done; } > $(VIEWS_DIR)/manifest.tsv && cat $(VIEWS_DIR)/manifest.tsv
 
 # Layout content stamps
 # The views never rebuild the layout, which may be the base one or the final revision's. Each file of
@@ -119,5 +143,9 @@ views-check-bad:
 	@echo "the views check passed the consistent set and stopped every broken one"
 
 # Committed copies of the abstract and the timing models
+VIEW_COMMITTED_DIR ?= $(if $(filter final,$(VIEW_REVISION)),views/final,views)
+
 views-update: views
-	cp $(VIEWS_DIR)/$(VIEW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner).lib) views/
+	mkdir -p $(VIEW_COMMITTED_DIR)
+	cp $(VIEWS_DIR)/$(VIEW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner).lib) \
+	  $(VIEW_COMMITTED_DIR)/
