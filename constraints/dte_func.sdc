@@ -8,9 +8,9 @@ set_clock_uncertainty -setup 35 [get_clocks {core_clk cxl_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cxl_clk}]
 
 # Scan enable
-# Held low in functional mode, which also keeps the root clock gates' test enables off. A layout
-# flow that closes shift together with the functional mode sets SCAN_EN_FREE to 1 and times scan_en
-# as a core input instead.
+# Held low, because the parent ties scan_en low in mission mode. That also keeps the root clock
+# gates' test enables off. The layout flow sets SCAN_EN_FREE to 1 and times scan_en as a core input
+# instead, so that the scan paths get hold repair and its network meets the functional budget.
 if {!([info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE))} {
     set_case_analysis 0 [get_ports scan_en]
 }

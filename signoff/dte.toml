@@ -21,6 +21,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Power at full load
+# The sign-off power run, and the IR drop judged at it, cover the workload test's full-load stretch,
+# from its load_start_ns to its load_end_ns. Power-up, the ARM clear and the idle stretch stay out.
+[power]
+from_ns = 3806.3
+to_ns = 26026.3
+
 # Modes
 [[mode]]
 name = "func"
@@ -41,8 +48,8 @@ reason = "scan chains are stitched by the layout flow after placement, and the R
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cxl_rst_n"]
-modes = ["func"]
-reason = "reset pins are asserted asynchronously and sampled by the two flops of dte_reset_sync in their own domain"
+modes = ["func", "shift"]
+reason = "reset pins are asserted asynchronously and sampled by the two flops of dte_reset_sync in their own domain; the shift mode, with scan_en free, sees the same paths"
 
 [[crossing]]
 scheme = "synchroniser"

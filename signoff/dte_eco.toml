@@ -23,6 +23,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Power at full load
+# The sign-off power run, and the IR drop judged at it, cover the workload test's full-load stretch,
+# from its load_start_ns to its load_end_ns. Power-up, the ARM clear and the idle stretch stay out.
+[power]
+from_ns = 3806.3
+to_ns = 26026.3
+
 # Modes
 [[mode]]
 name = "func"
@@ -43,8 +50,8 @@ reason = "scan chains are stitched by the layout flow after placement, and the R
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cxl_rst_n"]
-modes = ["func"]
-reason = "reset pins are asserted asynchronously and sampled by the two flops of dte_reset_sync in their own domain"
+modes = ["func", "shift"]
+reason = "reset pins are asserted asynchronously and sampled by the two flops of dte_reset_sync in their own domain; the shift mode, with scan_en free, sees the same paths"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,3 +124,17 @@ reason = "the final revision adds the register u_issue.lines_done on an existing
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 400
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/final/dte_top.lef"
+built = "build/eco/views/dte_top.lef"
+
+[[rebuilt]]
+committed = "views/final/dte_top_*.lib"
+built = "build/eco/views/dte_top_*.lib"
+
+# Copy rate of the final pass, which drains the entry table at every page boundary
+[[goal]]
+figure = "bench_final_copy_rate_pct"
+min = 95.0
