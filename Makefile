@@ -13,6 +13,7 @@ include tools/scan_shift.mk
 include tools/reset_x.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/clock.mk
 include tools/power.mk
 include model/model.mk
 include checks/scan_shift.mk
@@ -27,7 +28,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-eco ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco reset-x reset-x-bad slvt-bad outline-bad views-check-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function ci-eco eco-rate-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -61,10 +62,10 @@ equivalence-place: $(PNR_DIR)/4_place.v
 # project's own checks on the final layout, then the same for the final revision's ECO on that
 # layout. Every part runs, and the target fails if one failed.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-idle power-idle-bad slvt outline
+SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-table power-idle-bad slvt outline clock-table clock-table-bad
 SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
   RESET_X_NETLIST=$(PNR_DIR)/6_final.v POWER_NETLIST=$(PNR_DIR)/6_final.v POWER_DEF=$(PNR_DIR)/6_final.def \
-  POWER_SPEF=$(PNR_DIR)/6_final.spef
+  POWER_SPEF=$(PNR_DIR)/6_final.spef CLOCK_DIR=$(CLOCK_BASE_DIR)
 
 signoff: final layout-picture views
 	status=0; \
@@ -74,6 +75,22 @@ signoff: final layout-picture views
 	done; \
 	$(MAKE) eco-signoff || { echo "the final revision's sign-off failed"; status=1; }; \
 	exit $$status
+
+# Generated tables of the documents, from the last make signoff
+DOC_TABLES := $(CLOCK_BASE_DIR)/clock_table.rst:doc/generated/clock_base.rst \
+  $(CLOCK_FINAL_DIR)/clock_table.rst:doc/generated/clock_final.rst \
+  $(POWER_DIR)/power_table.rst:doc/generated/power_base.rst \
+  $(ECO_DIR)/power/power_table.rst:doc/generated/power_final.rst
+
+.PHONY: doc-tables
+
+doc-tables:
+	mkdir -p doc/generated
+	for pair in $(DOC_TABLES); do \
+	  IFS=: read built committed <<< "$$pair"; \
+	  test -s $$built || { echo "$$built is missing: run make signoff first"; exit 1; }; \
+	  cp $$built $$committed; \
+	done
 
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(dir $@)

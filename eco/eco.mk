@@ -47,6 +47,33 @@ eco-bench: eco-sources
 	done; \
 	exit $$status
 
+# The run with the final pass rates must fail on a final revision that loses a write to the page
+# being copied, and on one that never copies a restarted page again. $(1) is the case, $(2) a line
+# its log must hold.
+ECO_BAD_DIR := $(ECO_DIR)/bad
+ECO_RATE_RUN = $(call eco_design,print(next(p for p in d["bench"]["plusargs"] if "+rate=final" in p)))
+
+define eco_rate_bad
+	rm -rf $(ECO_BAD_DIR)/$(1)
+	mkdir -p $(ECO_BAD_DIR)/$(1)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_BAD_DIR)/$(1)/
+	patch -d $(ECO_BAD_DIR)/$(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/$(1).patch
+	printf '%s\n' $(ECO_BENCH_FILES) $(ECO_RTL_FILES) $(ECO_MACRO_MODELS) \
+	  | sed 's|^$(ECO_SRC)/|$(ECO_BAD_DIR)/$(1)/|' > $(ECO_BAD_DIR)/$(1)/files.f
+	echo $(ECO_SIM_CELLS) >> $(ECO_BAD_DIR)/$(1)/files.f
+	$(call eco_simulate,$(ECO_BAD_DIR)/$(1)/files.f,$(ECO_RATE_RUN),$(ECO_BAD_DIR)/$(1)/run.log)
+	grep 'BENCH FAIL' $(ECO_BAD_DIR)/$(1)/run.log | head -5
+	grep -q '$(2)' $(ECO_BAD_DIR)/$(1)/run.log
+	! grep -q '^BENCH PASS' $(ECO_BAD_DIR)/$(1)/run.log
+endef
+
+.PHONY: eco-rate-bad
+
+eco-rate-bad: eco-sources
+	$(call eco_rate_bad,final_rate_no_restart,device writes restarted pages of the final pass)
+	$(call eco_rate_bad,final_rate_stuck_restart,final pass with device writes did not end)
+	@echo "eco-rate-bad: the run fails on both bad revisions, as it must"
+
 # Synthesis of the patched RTL, as make synth does for the frozen one
 ECO_SYN_DIR := $(ECO_DIR)/syn
 
@@ -85,13 +112,16 @@ eco-final: eco-patch
 	tail -2 $(ECO_PNR_DIR)/reports/final.rpt
 
 # Sign-off of the final revision, and the project's own checks on its layout
-ECO_SIGNOFF_SCRIPTS := scan-shift reset-x-netlist eco-equivalence slvt outline
+# The power check takes its windows from the revision's own bench and RTL.
+ECO_SIGNOFF_SCRIPTS := scan-shift reset-x-netlist eco-equivalence power-table slvt outline clock-table-compare
 ECO_SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
   SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift RESET_X_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_X_DIR=$(ECO_DIR)/reset_x \
-  POWER_NETLIST=$(ECO_PNR_DIR)/6_final.v POWER_DEF=$(ECO_PNR_DIR)/6_final.def
+  POWER_NETLIST=$(ECO_PNR_DIR)/6_final.v POWER_DEF=$(ECO_PNR_DIR)/6_final.def POWER_SPEF=$(ECO_PNR_DIR)/6_final.spef \
+  POWER_DESIGN=$(ECO_DESIGN) POWER_TB_DIR=$(ECO_SRC)/tb POWER_DIR=$(ECO_DIR)/power POWER_REVISION=final
 
 eco-signoff: eco-final
 	status=0; \
+	$(MAKE) views PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=final || status=1; \
 	$(SIGNOFF) run signoff/dte_eco.toml -D layout=$(ECO_PNR_DIR) -D base=$(ECO_BASE_DIR) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_OPTIONS) || status=1; \
 	for script in $(ECO_SIGNOFF_SCRIPTS); do \
