@@ -33,9 +33,11 @@ in Verilator on the RTL, with the bench's default seed for that run.
        apart at ARM.
      - Each root enable is forced on while its own domain's reset is active. A gate closes only after
        its port valids and ``dev_wr_hold`` are low.
-     - ``+test=rearm`` (reset while disarmed, ARM, first host writes checked) passes. Four-state
-       simulation of the whole block from X, not run yet. The logging side's path bench passes it for
-       its own units.
+     - ``+test=rearm`` (reset while disarmed, ARM, first host writes checked) passes. The four-state
+       reset testbench (``make reset-x``, ``tb/dte_reset_x_tb.sv``) starts the whole block from X and
+       passes its five cases on the RTL in CI and on the routed netlist of each revision in
+       ``make signoff`` (run S7). It found marker bit 49 unknown after a power-up with the core reset
+       alone, and the integration notes require both resets at power-up.
    * - DR-3
      - serious
      - Final revision: headers rebuilt from a page queue and a running line count mislabel a restarted
@@ -91,16 +93,16 @@ in Verilator on the RTL, with the bench's default seed for that run.
      - The SRAM views are typical only. A 10% derate understates read and setup at SS, and the
        set-merge-claim loop would miss by about 94 ps.
      - The SDC derates the macros' late arcs by 1.45 at SS. Figures on SRAM paths are estimates.
-     - Runs P4 and R1 in runs/: with the 1.45 derate the worst ``core_clk`` path is a bank's RAM
-       read through the find-first, +45.2 ps placed and +105.7 ps routed and extracted at SS, and
-       sign-off's slack check passes at every corner (S1, +108.4 ps). Estimates, since the SRAM views
-       are typical only.
+     - Runs P4, R1 and S7 in runs/: with the 1.45 derate the worst ``core_clk`` path is a bank's RAM
+       read through the find-first, +45.2 ps placed (P4), and sign-off's slack check passes at every
+       corner of both revisions (S7). Estimates, since the SRAM views are typical only.
    * - DR-10
      - minor
      - Observe pins at x 150 to 168 um sit against the last bank, with no room for a port register.
      - Observe pins at x 170 to 185 um.
-     - The floorplan check passes on the first placement (39 checks, observe pins at x 170 to 185 um,
-       last bank ends at 162.5 um). Its run in CI is not set up yet.
+     - The floorplan check (``make check_floorplan``) passes on the placement of every CI run (observe
+       pins at x 170 to 185 um, last bank ends at 162.5 um), and ``make check_floorplan_bad`` shows
+       that it fails on a layout with the pins moved.
    * - R2-1
      - serious
      - A device write to an unclaimed page is not held and may commit C cycles late. Its page is
@@ -142,3 +144,58 @@ in Verilator on the RTL, with the bench's default seed for that run.
        keeps room for the writes that arrive before. The RTL asserts that the queue never overflows.
      - ``+test=stride`` (one bank's queue filled, hold must rise and fall) passes. Bank model:
        ``bank`` passes, ``bank_check_queue`` overflows at a depth one short of its bound.
+
+Layout review
+-------------
+
+The routed layout of run S4 was read again as chip integration reads a block before it accepts it
+(LR for this review). The fixes are in the constraints, the sign-off configurations and the flow's
+reports, and run S7 covers them for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LR-1
+     - serious
+     - The sign-off power run has no window, so it averages the whole workload test (power-up, the
+       ARM clear, the idle stretch and both passes). Its power and the static IR drop judged at it are
+       not the full-load figures, and the project's own power check gives a second, different
+       full-load figure (SS, cells only).
+     - Both sign-off configurations set the power window to the workload test's full-load stretch
+       (``load_start_ns`` to ``load_end_ns``). The power table gives full load and disarmed idle at TT
+       and at SS from the same windows, split by group, and the run record explains the differences
+       between the two sources.
+     - Run S7: sign-off ``power`` and ``ir`` of both revisions in the window, and ``make power-table``
+       on both layouts.
+   * - LR-2
+     - serious
+     - ``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, so no sign-off mode
+       times its tree to about 9,600 scan-enable pins or the test enables of the three root clock gates.
+       A slow ``scan_en`` network would fail the first capture or shift cycle on the tester.
+     - The shift mode leaves ``scan_en`` free, so the shift paths, the functional paths at 10 ns,
+       the ``scan_en`` network and the gating checks of the root gates are all timed. ``scan_en``
+       reaches the flops of both clocks, and a 2.5 ns budget against one clock cannot meet the 1.0 ns
+       crossing bound into the other, so the pin is bounded at 1.0 ns to every scan-enable and
+       test-enable pin, as the reset pins are. The tester changes it only with both clocks stopped,
+       which the integration notes state. The layout flow times it free at the functional budget,
+       which is tighter.
+     - Sign-off slack, constrained and crossings in the shift mode, both revisions (S7). A first
+       try with the budget against both clocks and false paths between the copies failed the
+       constrained check on the S4 layout, and this form was then run there.
+   * - LR-3
+     - minor
+     - The clock tree's insertion delay and skew appear only in stage logs, and the integration notes
+       gave 183 to 232 ps from the timing models. The parent balances its interface registers against
+       these figures, per branch and per corner.
+     - ``make clock-table`` reads the routed database, one corner a session, and gives each clock and
+       root-gated branch with sinks, buffers, levels, insertion delay, skew and the SRAM clock pins
+       against their own registers. ``make clock-table-compare`` holds the final revision's tree to
+       the base's.
+     - Run S7: tables of both revisions, in the Integration document. ``make clock-table-bad``
+       shows the comparison fails on a branch that lost sinks or moved.

@@ -16,7 +16,8 @@ command, copies the dirty pages coherently to the migration DMA. It is built in 
    * - Interface (``interface.rst``)
      - Ports, commands, stream formats, the hold contract, ordering and reset behaviour at the ports
    * - Integration (``integration.rst``)
-     - Clocks, resets, partners' duties, power and placement in the parent
+     - Choosing a revision, pins, supplies, the clock tree, resets, partners' duties, scan test,
+       SRAM views, power, the known fault and the hand-off views
    * - Design review (``design_review.rst``)
      - Findings of the plan's reviews, their fixes and the runs that cover them
    * - Protocol models (``models.rst``)

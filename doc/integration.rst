@@ -7,6 +7,22 @@ write path on the north edge, and to the migration DMA on the east edge. Each in
 clocks, resets and ports. The rules that a partner must keep at the ports are in the Interface
 document, and this document adds what the parent design needs to know.
 
+Choosing a revision
+-------------------
+
+The block comes in two revisions with the same outline, pins and supply mesh, so the parent can swap
+one for the other without a change of floorplan or routing. The base revision is the frozen RTL.
+The final revision adds the final-epoch protocol of the Specification (section Final revision). In
+the stop-and-copy pass a device write to the page being copied restarts that page from line 0, so
+no write is lost even if the tenant has not quite stopped. It is built as an ECO on the base
+layout, with one flop and about 100 gates more and the clock tree, placement and pins unchanged.
+
+We recommend the base revision until the final-epoch protocol is approved, and the final revision
+after that. The final pass of the final revision is slower, because the next page waits for the
+entry table to drain (96.9% of full rate over eight pages, against 100% in the base, run S7). Scan
+passes are the same in both. Both revisions are signed off and each has its own set of views (see
+`Hand-off views`_).
+
 Clocks
 ------
 
@@ -24,11 +40,31 @@ Clocks
      - middle of the north edge
      - The CXL controller's clock, 800 MHz, with no phase or frequency relation to ``core_clk``
 
-The port budgets are counted from the mean arrival of the block's own clock at its registers. The
-parent therefore balances its registers at each interface against the block's clock insertion delay,
-which the block's timing views give. Budgets at the ports are 400 ps on the south edge, 500 ps for
-the recall port and 450 ps for the host port on the north edge, and 450 ps on the east edge. In scan
-shift both clocks run at 10 ns with ``scan_en`` high.
+The port budgets are counted from the mean arrival of the block's own clock at its registers. Budgets
+at the ports are 400 ps on the south edge, 500 ps for the recall port and 450 ps for the host port on
+the north edge, and 450 ps on the east edge. The parent therefore places the clock of its interface
+registers so that it arrives at the block's clock pin plus the insertion delay below, and then has
+the whole budget for its own side.
+
+The clock tree of the base revision is given below (run S7, ``make clock-table``, late arrivals in ps
+from the clock pin, with the block's 5% derates). Insertion delay and skew cover the register clock
+pins, each root clock gate heads a branch, and the rest of each clock is the ungated branch. The
+SRAM clock pins are hung on the register tree after it is built, so they sit inside the register
+spread. The copy buffers are clocked up to 18 ps after their own registers at SS, which the block's
+timing already covers.
+
+.. include:: generated/clock_base.rst
+
+The mean register arrival, from which the budgets count, lies near the middle of each clock's range
+(for ``core_clk`` about 232 ps at SS). The timing models carry the same tree delays
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so a parent that is timed with the models
+balances itself against them without these figures. The final revision's tree is the base's with
+one more register on a ``u_copy_gate`` leaf, and ``make clock-table-compare`` holds every figure
+within 3 ps of the base (largest move 0.7 ps in S7).
+
+In scan shift both clocks run at 10 ns. The tester changes ``scan_en`` only while both clocks are
+stopped, after the last shift pulse and after the capture pulse, and the block's ``scan_en`` network
+settles within 1.0 ns of the pin (see `Scan test`_).
 
 Resets
 ------
@@ -38,8 +74,15 @@ because each is synchronized inside the block. Every flop resets synchronously, 
 domain must run while its reset is low. The reset takes effect at the third rising edge after the
 pin falls. A pin must stay low for at least 10 ns (eight cycles of ``cxl_clk``) with both clocks
 running, so that the other domain sees the reset through its synchronizer and the host FIFO restarts
-empty on both sides. Either domain may be reset alone, and the Interface document says what the
-other domain then does.
+empty on both sides. Either domain may be reset alone:
+
+- A core reset alone disarms the block, resets its region, empties every queue and lowers the port
+  valids and ``dev_wr_hold``. The cxl side sees it through a synchronizer and holds the host FIFO's
+  write pointer at 0 until it ends.
+- A cxl reset alone empties the host port register and the FIFO, and the core side sets the
+  host-lost flag if the block is armed. Device logging and copying go on.
+
+The Interface document (section Resets) gives the exact cycles.
 
 At power-up both pins must be asserted, each for the same 10 ns with both clocks running. A core
 reset alone does not clear the host FIFO's overflow count in the ``cxl_clk`` domain, so after a
@@ -136,60 +179,147 @@ with STOP_AND_COPY or a core reset.
 Power and IR drop
 -----------------
 
-Each instance is estimated at about 97 mW at full load, 68 mW of it in the SRAMs, and the disarmed
-standard-cell power is at most 15% of the full-load figure. Eight instances therefore need about 0.8
-W while a migration copies and a small fraction of that while disarmed. These figures are estimates
-until the sign-off power analysis on the workload run exists.
-
-The block's own static drop is limited to 2% of the supply on each rail, measured from its M9 pins,
-and the estimate in the Specification is near 0.6%. The parent's drop from its bumps to those pins
-adds to it, so the parent's budget for each rail is the chip's budget less 2%. Once the block's
-figure is signed off, the parent may count the measured drop instead of the limit.
-
-The block's supplies are on an M8 and M9 mesh, which the parent feeds from its bumps at their own
-pitch. The block's signals use M1 to M7 only, and M8 and M9 over the block carry its mesh, so the
-parent routes no signals across the block.
-
-Placement
----------
-
-The die is about 281 x 191 um in the first floorplan (to be fixed at RTL freeze), with the long
-edges north and south. Each instance is placed with its south edge toward its stack's channel
-controller and PHY, in orientation R0 or MY. MY mirrors the block about its vertical axis, which
-moves the copy stream and command pins to the west edge and the scan pins to the east edge. MX and
-R180 would put the device and AXI pins on the north side, away from the channel controller, and are
-not used.
+Power comes from the project's power check (``make power-table``) on each revision's routed netlist
+and extracted parasitics, with the activity of the testbench's workload run. Full load is the
+stretch in which both observe ports and the copy stream run at full rate (``load_start_ns`` to
+``load_end_ns``), and disarmed idle the stretch before ARM. The SRAMs appear twice: their Liberty
+views give about 70.5 mW at full load, and the specification adds an estimated load of 3 mW for each
+bitmap SRAM and 4 mW for each copy buffer (68 mW in all). Both are estimates, since the views are
+placeholders with typical-only figures. Figures in mW, run S7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 44
+   :widths: 34 16 16 17 17
+
+   * - Revision and part
+     - Full load TT
+     - Full load SS
+     - Idle TT
+     - Idle SS
+   * - Base, standard cells
+     - 18.23
+     - 15.06
+     - 0.67
+     - 1.17
+   * - Final, standard cells
+     - 18.26
+     - 15.09
+     - 0.67
+     - 1.17
+   * - SRAMs, Liberty (estimate)
+     - 70.55
+     - 70.54
+     - 2.58
+     - 2.58
+   * - SRAMs, specification's load (estimate)
+     - 68.00
+     - 68.00
+     - 68.00
+     - 68.00
+
+The disarmed standard-cell power is 7.8% of full load at SS and 3.7% at TT in both revisions. The
+sign-off command's own power figure covers the same full-load window at TT, cells and SRAMs
+together, and gives the figure that its IR-drop check uses (see the run record of S7).
+
+The block's static drop is limited to 2% of the supply on each rail, measured from its M9 pins,
+and sign-off measured 0.81% on VDD and 0.86% on VSS at full load (S7). The parent's drop from its bumps to those pins
+adds to it, so the parent's budget for each rail is the chip's budget less the block's measured
+drop.
+
+The block's supplies ``VDD`` and ``VSS`` are an M8 and M9 mesh, with the vertical M9 straps as the
+block's pins (the abstract also shows the M8 straps below them). The parent feeds that mesh from its
+bumps and connects its own grid on M9, in line with the block's straps. The block uses M1 to M7 for
+signals and obstructs them, and its mesh takes M8 and M9, so the parent routes no signal over the
+block on any layer.
+
+Placement and pins
+------------------
+
+The die is 282.42 x 191.16 um (core 278.10 x 186.84 um), with the long edges north and south. Each
+instance is placed with its south edge toward its stack's channel controller and PHY, in
+orientation R0 or MY. MY mirrors the block about its vertical axis, which moves the copy stream and
+command pins to the west edge and the scan pins to the east edge. MX and R180 would put the device
+and AXI pins on the north side, away from the channel controller, and are not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 40 40
 
    * - Edge (R0)
+     - Layer
      - Pins
      - Partner
    * - south
+     - M5
      - ``dev_*``, ``m_axi_*`` (612 pins in about 59 um), ``core_clk``, ``core_rst_n``
      - channel controller of the stack
    * - north
+     - M5
      - ``host_*``, ``bi_*`` (77 pins), ``cxl_clk``, ``cxl_rst_n``
      - coherence agent and CXL.mem write path
    * - east
+     - M4
      - ``cs_*``, ``cmd_*`` (644 pins in about 62 um)
      - migration DMA
    * - west
+     - M4
      - ``scan_*`` (33 pins)
      - scan chains of the parent
 
-The observe pins sit at x of 170 to 185 um in R0, and the AXI and recall pins east of them. The
-576-bit stream is the widest bus, so the DMA's input registers for each instance should sit close to
-its east edge.
+Each pin is two tracks wide. The observe pins sit at x of 170 to 185 um in R0, and the AXI and
+recall pins east of them. The 576-bit stream is the widest bus, so the DMA's input registers for
+each instance should sit close to its east edge.
+
+Scan test
+---------
+
+The block has 16 scan chains, stitched by the layout flow: chains 0 to 14 hold the ``core_clk``
+flops and chain 15 the ``cxl_clk`` flops. The chains invert, since the scan flops have only an
+inverted output, and ``scan_chains.txt`` beside each layout gives each chain's length and order.
+In shift both clocks run at 10 ns, with 2.5 ns for the tester at every scan port. ``scan_en`` opens
+the three root clock gates as well as selecting the scan inputs.
+
+The tester changes ``scan_en`` only while both clocks are stopped, after the last shift pulse and
+after the capture pulse. The block's shift constraints bound its network from the pin to every scan
+flop and root gate at 1.0 ns, as for the reset pins, and time no hold against either clock. In
+mission mode the parent ties ``scan_en`` low, which the functional constraints assume.
+
+SRAM views
+----------
+
+The 12 bitmap SRAMs (``fakeram_256x128``) and 8 copy buffers (``fakeregfile_128x64``) are the kit's
+placeholder macros. Their Liberty views are typical only, their GDS cells are empty, and the
+register file's shipped simulation model has other ports, so the block's benches use models of
+their own (``tb/models``). What rests on these views:
+
+- Timing through an SRAM. The block's constraints derate the macros' late arcs by 1.45 at SS and
+  1.10 at TT and FF, and early arcs by 0.90. The worst setup path of the block (a bank's RAM read
+  into the find-first) is one of these, so its slack is an estimate.
+- SRAM power, in both the Liberty part and the specification's load.
+- The GDS. The parent must merge real SRAM layouts and check the merged design.
+
+The macros' pins and outlines are the placeholders', so a real SRAM of another size or pin order
+needs a new floorplan of the block.
+
+Known fault of the frozen RTL
+-----------------------------
+
+A device write observed exactly two cycles after the transfer of the final marker, or a host write
+observed just after it, waits in its port register behind the closed log or host gate. If that
+write is out of range, it is counted in the first marker after the next ARM, not in the final
+marker. Software then sees an out-of-range count that is one higher than the writes that it saw
+in that armed period, and the count of the previous period one lower. The count is a diagnostic
+figure. No page is lost and no bit is wrong, because an out-of-range write is never logged. Both
+revisions have the fault, and the Interface document (section Markers) describes it.
 
 Hand-off views
 --------------
 
-``make views`` writes the block's views from its final layout into ``build/views``: the abstract
-(``dte_top.lef``), timing models at SS, TT and FF (``dte_top_SS.lib`` and so on), the netlist, the
-SPEF, the functional and shift SDC, and the GDS. The LEF and the Liberty files are also committed in
-``views/``, and ``views/README.rst`` gives the caveats of each view. The models carry the SRAMs'
-typical-only timing, so paths through an SRAM are estimates, and the GDS leaves the SRAM cells empty,
-since the kit has no layout for them. Core clock insertion at SS is 183 to 232 ps in the models.
+``make views-all`` writes each revision's views from its own final layout, after ``make signoff``
+or the layouts have been built: the base's into ``build/views`` and the final revision's into
+``build/eco/views``. Each set holds the abstract (``dte_top.lef``), timing models at SS, TT and FF
+(``dte_top_SS.lib`` and so on), the netlist, the SPEF, the functional and shift SDC standing alone,
+the GDS, and ``manifest.tsv``, which gives each file's hash, revision, commit and run. The LEF and
+the Liberty files are also committed, the base's in ``views/`` and the final revision's in
+``views/final/``, and ``views/README.rst`` gives the caveats of each view. The two abstracts are
+equal, and the timing models differ by a few picoseconds where the ECO changed or rerouted nets.

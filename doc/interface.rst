@@ -224,7 +224,8 @@ and ``cxl`` means ``cxl_clk``.
      - in
      - 1
      - both
-     - Scan shift enable. Held at 0 in functional mode.
+     - Scan shift enable. Held at 0 in functional mode. The tester changes it only while both clocks
+       are stopped.
    * - ``scan_in``
      - in
      - 16

@@ -828,9 +828,11 @@ Power and IR drop
      - about 97
      -
 
-These are estimates. The sign-off power analysis, with the activity of the testbench's workload run,
-replaces them, and no run exists yet. At 0.7 V the block draws about 140 mA, or 2.9 A/mm2 over its
-48,600 um2.
+These were the plan's estimates. On the routed block (run S7) the standard cells take 18.2 mW at TT
+in the workload run's full-load window, and the SRAMs' Liberty views add about 70.5 mW of their own
+on top of the specification's load of 68 mW. Sign-off judges power and IR drop in that window. The
+Integration document gives the table for both revisions, corners and windows. At 0.7 V the planned
+97 mW is about 140 mA, or 2.9 A/mm2 over the core.
 
 The specification limits the static drop to 2% of the supply on each rail, 14 mV at 0.7 V, measured
 from the block's M9 pins. The grid has M5 and M6 straps 5.4 um apart, M7 straps and an M8 and M9
@@ -870,8 +872,8 @@ extraction values (0.38 ohm a square on M6, 0.39 on M7).
      - about 4
 
 The M1 and M2 rails between M5 straps add less than 1 uV, and the mesh is fed at every crossing. The
-estimate is about 0.6% of the supply, under a third of the limit. The drop check of sign-off
-measures the real figure, and no run exists yet.
+estimate is about 0.6% of the supply, under a third of the limit. Sign-off measured 0.81% on VDD and 0.86% on VSS at
+full load (run S7), with the block fed at its M9 pins.
 
 Idle power
 ~~~~~~~~~~
@@ -885,8 +887,11 @@ SRAMs' own leakage (about 0.13 mW each in their views) does not count against th
 on standard-cell power.
 
 We therefore expect the disarmed standard-cell power to lie well below 15% of full load. The check
-compares sign-off's power over the disarmed window of the workload run with the full-load window of
-the same run. No run exists yet.
+(``make power-idle``) compares the disarmed window of the workload run with its full-load window, on
+the routed netlist with its extracted parasitics, at TT and at SS. The limit is judged at SS, where
+the ratio is worst. Idle power there is mostly leakage, which at 100 C is about seven times that at
+TT, while the switching power of full load falls with the lower supply. On the routed block the
+ratio is 7.8% at SS (1.17 of 15.06 mW) and 3.7% at TT (run S7).
 
 Final revision
 --------------
@@ -919,8 +924,41 @@ flow keeps room for about 400 added or moved cells beside the issue and header l
 Two consequences follow from the rules. With steady device writes to the page being copied, the
 page restarts again and again and the final pass does not end, so the hypervisor must have stopped
 the tenant's writes. A restarted page counts once in the marker's page count for each run that
-starts from line 0, as its headers show. Draining the entry table at each page boundary costs about
-36 cycles a page in the final pass (an estimate, not a measured figure).
+starts from line 0, as its headers show.
+
+The copy rate of the final pass is measured by the ``commands`` run with ``+rate=final``, with the
+agents of the workload run (recall and read in 16 + 16 cycles, ``cs_ready`` high) over eight pages.
+The base revision streams its final pass at full rate, as it does its scan passes. In the final
+revision every page boundary costs 37 cycles, because line 0 of the next page is allocated only
+once the entry table has drained (the 36-cycle entry life and one cycle to take the next page).
+Eight pages give 96.94%, and a long pass tends to 1,024 / 1,061 or 96.5%, so the copy-rate target
+of 95% holds in that pass too. Slower agents cost more at each boundary, and the target holds while
+recall and read together take at most about 48 cycles.
+
+With a device write into the page being copied about once in 2,048 cycles, each restart leaves a gap
+of about C cycles on the stream and streams the lines already copied again. The stream rate then
+stays near 96%, while distinct lines arrive at 75% to 86% of full rate over four seeds. The base
+revision takes the same writes at 99.4%, but only because it never copies those lines again, so
+they are stale at the destination.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (``commands`` run, seed 8, one write in about 2,048 cycles)
+     - Base
+     - Final revision
+   * - ``final_copy_rate_pct``, quiet pass
+     - 100.00
+     - 96.94
+   * - ``final_restart_copy_rate_pct``, lines streamed
+     - 99.42
+     - 96.18
+   * - ``final_restart_net_rate_pct``, distinct lines
+     - 99.42
+     - 85.78
+
+The final revision's sign-off holds ``final_copy_rate_pct`` to the target as a goal.
 
 Verification
 ------------
@@ -970,8 +1008,8 @@ mutants that first survived, and each was seen to fail on its mutant.
 
 Besides the sign-off command, the project runs its own short checks on the layout: a scan shift
 simulation through all 16 chains (``checks/scan_shift.py``), a four-state reset run of the RTL and of
-the routed netlist (``tb/dte_reset_x_tb.sv``), and the SLVT share, the outline and the disarmed-idle
-power on the final database. The block is one flat level, so there is no timing across a hierarchy
+the routed netlist (``tb/dte_reset_x_tb.sv``), the SLVT share, the outline and the disarmed-idle
+power on the final database, and the clock tree table, whose final revision must match the base's. The block is one flat level, so there is no timing across a hierarchy
 to check, and the sign-off command's timing is the block's whole timing.
 
 RTL freeze
