@@ -1,6 +1,10 @@
 name,figure,value
 dte,bench_copy_rate_pct,100
 dte,bench_cycles,47228
+dte,bench_final_copy_rate_pct,100
+dte,bench_final_restart_copy_rate_pct,99.42
+dte,bench_final_restart_interval_cycles,2048
+dte,bench_final_restart_net_rate_pct,99.42
 dte,bench_idle_end_ns,2027.6
 dte,bench_idle_start_ns,27.8
 dte,bench_load_end_ns,26026.3
@@ -12,18 +16,22 @@ dte,bench_stride_log_rate_pct,100
 dte,cell_area_um2,9282.43
 dte,core_area_um2,51960.2
 dte,die_area_um2,53987.4
-dte,excepted_endpoints,152
-dte,exceptions,8
+dte,excepted_endpoints,19372
+dte,exceptions,9
 dte,hold_slack_ns,0.011399
 dte,max_delays_ns,1
 dte,period_ns,1.111
-dte,power_mw,152.245
+dte,power_mw,156.936
 dte,setup_slack_ns,0.046298
 dte,synth_cells,62032
-dte,timed_endpoints,44338
+dte,timed_endpoints,53948
 dte,wire_length_um,635464
 dte_eco,bench_copy_rate_pct,100
 dte_eco,bench_cycles,47228
+dte_eco,bench_final_copy_rate_pct,96.94
+dte_eco,bench_final_restart_copy_rate_pct,96.18
+dte_eco,bench_final_restart_interval_cycles,2048
+dte_eco,bench_final_restart_net_rate_pct,85.78
 dte_eco,bench_idle_end_ns,2027.6
 dte_eco,bench_idle_start_ns,27.8
 dte_eco,bench_load_end_ns,26026.3
@@ -36,13 +44,13 @@ dte_eco,cell_area_um2,9293.66
 dte_eco,core_area_um2,51960.2
 dte_eco,die_area_um2,53987.4
 dte_eco,eco_cells_added_or_moved,115
-dte_eco,excepted_endpoints,152
-dte_eco,exceptions,8
+dte_eco,excepted_endpoints,19374
+dte_eco,exceptions,9
 dte_eco,hold_slack_ns,0.011393
 dte_eco,max_delays_ns,1
 dte_eco,period_ns,1.111
-dte_eco,power_mw,152.26
+dte_eco,power_mw,156.962
 dte_eco,setup_slack_ns,0.041976
 dte_eco,synth_cells,60856
-dte_eco,timed_endpoints,44342
+dte_eco,timed_endpoints,53953
 dte_eco,wire_length_um,641010
