@@ -1009,8 +1009,27 @@ mutants that first survived, and each was seen to fail on its mutant.
 Besides the sign-off command, the project runs its own short checks on the layout: a scan shift
 simulation through all 16 chains (``checks/scan_shift.py``), a four-state reset run of the RTL and of
 the routed netlist (``tb/dte_reset_x_tb.sv``), the SLVT share, the outline and the disarmed-idle
-power on the final database, and the clock tree table, whose final revision must match the base's. The block is one flat level, so there is no timing across a hierarchy
-to check, and the sign-off command's timing is the block's whole timing.
+power on the final database, and the clock tree table, whose final revision must match the base's.
+The block is one flat level, so there is no timing across a hierarchy to check, and the sign-off
+command's timing is the block's whole timing.
+
+These checks have known limits:
+
+- The power table's gate-level run is four-state. About 15,500 of 78,000 nets stay unknown for more
+  than half of the full-load window (36,500 in the idle window), so their activity and the
+  state-dependent leakage are uncertain. The SRAM columns at SS use the typical views, since the
+  SRAMs have no others.
+- The restart figures of the final pass rest on three to six device writes in one seeded run. Over
+  four seeds and shorter intervals the streamed rate ranged from 94.95% (one write in about 1,536
+  cycles) to 96.8%, so the 95% goal is held only for the quiet pass.
+- The bench's image check prints 0 for the lines that it skipped, whatever their number. The
+  comparison itself is made, and mismatches are reported.
+- ``scan_en`` has no hold check in the shift mode, since the tester changes it with both clocks
+  stopped. Against ``core_clk`` its shortest path would still hold by about 120 ps at SS.
+- The clock table knows the kit's cell names, and its handling of falling-edge registers and
+  inverting tree cells has not run, because the block has neither. Its skew is the spread of late
+  arrivals, without pessimism removal.
+- A workload run at a lower ``IN_FLIGHT`` (design review DR-1) has not been run.
 
 RTL freeze
 ----------

@@ -131,7 +131,7 @@ and the figures equal E1's:
    cells_added 115   cells_removed 8   cells_moved 0   cells_resized 0   nets_rerouted 432
    eco_cells_added_or_moved 115 (at most 400)
    bench_final_copy_rate_pct 96.94 (at least 95)
-   eqcheck (make eco-equivalence): EQUIVALENT, routed netlist against the patched RTL
+   equivalence (make eco-equivalence): EQUIVALENT, routed netlist against the patched RTL
 
 The final revision's bench gave ``final_copy_rate_pct`` 96.94 (base 100.00), and with a device write
 about every 2,048 cycles ``final_restart_copy_rate_pct`` 96.18 and ``final_restart_net_rate_pct``
