@@ -15,10 +15,12 @@ include flow/flow.mk
 include flow/views.mk
 include flow/clock.mk
 include tools/power.mk
+include tools/in_flight.mk
 include model/model.mk
 include checks/scan_shift.mk
 include checks/reset_x.mk
 include checks/power.mk
+include checks/in_flight.mk
 include eco/eco.mk
 
 SIGNOFF ?= signoff
@@ -28,7 +30,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-eco ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco eco-rate-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function ci-eco eco-rate-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
