@@ -396,7 +396,8 @@ Entry loop
 
 Here a and b are the agent's and the memory's own latencies, counted between transfers at the ports.
 The entry life is a + b + k with k = 4, so one line a cycle needs ``IN_FLIGHT`` >= 32 + k = 36 when
-a + b = 32.
+a + b = 32. The workload run at smaller sizes shows the loop (``make in-flight``, run S9): 34 entries
+copy 94.45% of a line a cycle and 35 entries 97.23%, which are 34/36 and 35/36.
 
 Copy buffer and stream
 ----------------------
@@ -1029,7 +1030,6 @@ These checks have known limits:
 - The clock table knows the kit's cell names, and its handling of falling-edge registers and
   inverting tree cells has not run, because the block has neither. Its skew is the spread of late
   arrivals, without pessimism removal.
-- A workload run at a lower ``IN_FLIGHT`` (design review DR-1) has not been run.
 
 RTL freeze
 ----------
