@@ -22,6 +22,7 @@ include checks/reset_x.mk
 include checks/power.mk
 include checks/in_flight.mk
 include eco/eco.mk
+include eco/fix.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml

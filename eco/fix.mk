@@ -1,0 +1,95 @@
+# Release 1.1: the out-of-range count fix as a functional ECO on each 1.0 routed database
+# Revision fix is the base 1.0 layout plus the fix, eco_fix the final 1.0 layout plus the fix.
+
+include tools/fix.mk
+
+FIX_BENCH_SECONDS ?= 300
+FIX_REVISIONS := fix eco_fix
+FIX_OWN_PATCHES := eco/fix/rtl.patch eco/fix/tb.patch
+
+fix_RELEASE_PATCHES :=
+fix_RELEASE_RTL_PATCHES :=
+fix_DESIGN := eco/fix/dte_fix.json
+fix_BASE_DIR ?= $(PNR_DIR)
+fix_CONFIG := signoff/dte_fix.toml
+fix_VIEW_REVISION := fix
+
+eco_fix_RELEASE_PATCHES := eco/rtl.patch eco/tb.patch
+eco_fix_RELEASE_RTL_PATCHES := eco/rtl.patch
+eco_fix_DESIGN := eco/fix/dte_eco_fix.json
+eco_fix_BASE_DIR ?= $(ECO_PNR_DIR)
+eco_fix_CONFIG := signoff/dte_eco_fix.toml
+eco_fix_VIEW_REVISION := final_fix
+
+# The run that holds the marker edge case, and the line that its failure must print
+FIX_CASE_RUN := +test=rearm
+FIX_CASE_SAYS := out-of-range miscount
+
+fix_design = $(shell python3 -c 'import json; d = json.load(open("$(1)")); $(2)')
+
+# Targets of one revision
+# $(1) revision
+define fix_revision
+$(1)_PATCHES := $$($(1)_RELEASE_PATCHES) $$(FIX_OWN_PATCHES)
+$(1)_DIR := build/$(1)
+$(1)_SRC := build/$(1)/src
+$(1)_RTL_FILES = $$(call fix_design,$$($(1)_DESIGN),print(" ".join(d["files"])))
+$(1)_BENCH_FILES = $$(call fix_design,$$($(1)_DESIGN),print(" ".join(d["bench"]["files"])))
+$(1)_RUNS = $$(call fix_design,$$($(1)_DESIGN),print(len(d["bench"]["plusargs"])))
+$(1)_CASE = $$(call fix_design,$$($(1)_DESIGN),print(next(p for p in d["bench"]["plusargs"] if p.startswith("$$(FIX_CASE_RUN) "))))
+
+.PHONY: $(1)-sources $(1)-bench $(1)-case-bad
+
+# A patch that needs fuzz, or leaves a rejected hunk, fails the target
+$(1)-sources:
+	rm -rf $$($(1)_SRC)
+	mkdir -p $$($(1)_SRC)
+	cp -r rtl tb $$($(1)_SRC)/
+	for patch_file in $$($(1)_PATCHES); do \
+	  patch -d $$($(1)_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$$$patch_file || exit 1; \
+	done
+	! find $$($(1)_SRC) -name '*.rej' -o -name '*.orig' | grep .
+
+# Every run of the revision's design description. A run passes on exit code 0 with BENCH PASS as
+# its last bench line and no BENCH FAIL.
+$(1)-bench: $(1)-sources
+	mkdir -p $$($(1)_DIR)/bench
+	printf '%s\n' $$($(1)_BENCH_FILES) $$($(1)_RTL_FILES) $$($(1)_SRC)/tb/models/*.sv $$(FIX_SIM_CELLS) \
+	  > $$($(1)_DIR)/bench/files.f
+	status=0; \
+	for index in $$$$(seq 0 $$$$(( $$($(1)_RUNS) - 1 ))); do \
+	  plusargs=$$$$(python3 -c 'import json, sys; print(json.load(open("$$($(1)_DESIGN)"))["bench"]["plusargs"][int(sys.argv[1])])' $$$$index); \
+	  log=$$($(1)_DIR)/bench/run_$$$$index.log; \
+	  $$(call fix_simulate,$$($(1)_DIR)/bench/files.f,$$$$plusargs,$$$$log,$$($(1)_DIR)/sim_cache); \
+	  result=$$$$(grep -E '^BENCH (PASS|FAIL)' $$$$log | tail -1); \
+	  if [ "$$$$(cat $$$$log.status)" = 0 ] && [ "$$$$result" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$$$log; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; status=1; grep 'BENCH FAIL' $$$$log | head -5; \
+	  fi; \
+	  printf '%-4s %-58s %s\n' $$$$verdict "$$$$plusargs" "$$$$(grep -m1 '^FIGURE cycles' $$$$log)"; \
+	done; \
+	exit $$$$status
+
+# The marker edge case on the revision's 1.0 RTL, with the 1.1 bench: it must fail, and print the
+# miscount.
+$(1)-case-bad: $(1)-sources
+	rm -rf $$($(1)_DIR)/release_1.0
+	mkdir -p $$($(1)_DIR)/release_1.0
+	cp -r $$($(1)_SRC)/tb $$($(1)_DIR)/release_1.0/
+	cp -r rtl $$($(1)_DIR)/release_1.0/
+	for patch_file in $$($(1)_RELEASE_RTL_PATCHES); do \
+	  patch -d $$($(1)_DIR)/release_1.0 -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$$$patch_file || exit 1; \
+	done
+	printf '%s\n' $$($(1)_BENCH_FILES) $$($(1)_RTL_FILES) $$($(1)_SRC)/tb/models/*.sv \
+	  | sed 's|^$$($(1)_SRC)/|$$($(1)_DIR)/release_1.0/|' > $$($(1)_DIR)/release_1.0/files.f
+	echo $$(FIX_SIM_CELLS) >> $$($(1)_DIR)/release_1.0/files.f
+	$$(call fix_simulate,$$($(1)_DIR)/release_1.0/files.f,$$($(1)_CASE),$$($(1)_DIR)/release_1.0/run.log,$$($(1)_DIR)/sim_cache)
+	grep 'BENCH FAIL' $$($(1)_DIR)/release_1.0/run.log | head -5
+	grep '^FIGURE out_of_range_miscount' $$($(1)_DIR)/release_1.0/run.log
+	grep -q '$$(FIX_CASE_SAYS)' $$($(1)_DIR)/release_1.0/run.log
+	! grep -q '^BENCH PASS' $$($(1)_DIR)/release_1.0/run.log
+	@echo "$(1)-case-bad: the marker edge case fails on the 1.0 RTL, as it must"
+endef
+
+$(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_revision,$(revision))))
