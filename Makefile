@@ -31,7 +31,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-eco ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco eco-rate-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function ci-eco eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -63,7 +63,8 @@ equivalence-place: $(PNR_DIR)/4_place.v
 
 # The whole sign-off, outside CI: synthesis and layout to GDS, then the command and the
 # project's own checks on the final layout, then the same for the final revision's ECO on that
-# layout. Every part runs, and the target fails if one failed.
+# layout, and for the 1.1 revisions, each an ECO on one of those two layouts. Every part runs, and
+# the target fails if one failed.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-table power-idle-bad slvt outline clock-table clock-table-bad
 SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
@@ -77,13 +78,20 @@ signoff: final layout-picture views
 	  $(MAKE) $$script $(SIGNOFF_SCRIPT_FILES) || { echo "check $$script failed"; status=1; }; \
 	done; \
 	$(MAKE) eco-signoff || { echo "the final revision's sign-off failed"; status=1; }; \
+	for revision in $(FIX_REVISIONS); do \
+	  $(MAKE) $$revision-signoff || { echo "the sign-off of revision $$revision failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Generated tables of the documents, from the last make signoff
 DOC_TABLES := $(CLOCK_BASE_DIR)/clock_table.rst:doc/generated/clock_base.rst \
   $(CLOCK_FINAL_DIR)/clock_table.rst:doc/generated/clock_final.rst \
   $(POWER_DIR)/power_table.rst:doc/generated/power_base.rst \
-  $(ECO_DIR)/power/power_table.rst:doc/generated/power_final.rst
+  $(ECO_DIR)/power/power_table.rst:doc/generated/power_final.rst \
+  build/clock/fix/clock_table.rst:doc/generated/clock_fix.rst \
+  build/clock/eco_fix/clock_table.rst:doc/generated/clock_eco_fix.rst \
+  build/fix/power/power_table.rst:doc/generated/power_fix.rst \
+  build/eco_fix/power/power_table.rst:doc/generated/power_eco_fix.rst
 
 .PHONY: doc-tables
 

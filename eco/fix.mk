@@ -93,3 +93,91 @@ $(1)-case-bad: $(1)-sources
 endef
 
 $(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_revision,$(revision))))
+
+# Layout of one revision
+# The patch is taken between the 1.0 layout's netlist and the revision's synthesis, and the layout
+# script applies it to the 1.0 database. The GDS comes from the base flow's recipe.
+# $(1) revision
+define fix_layout
+$(1)_SYN_DIR := build/$(1)/syn
+$(1)_PATCH_DIR := build/$(1)/patch
+$(1)_PNR_DIR := build/$(1)/pnr
+$(1)_VIEWS_DIR := build/$(1)/views
+
+.PHONY: $(1)-synth $(1)-patch $(1)-final $(1)-equivalence $(1)-frozen $(1)-frozen-check $(1)-signoff
+
+$(1)-synth: RTL_FILES = $$($(1)_RTL_FILES)
+$(1)-synth: $(1)-sources
+	$$(call run_synthesis,$$($(1)_SYN_DIR),$$(SYN_PARAMS))
+
+$(1)-patch: $(1)-synth
+	@test -f $$($(1)_BASE_DIR)/6_final.odb || { echo "$$($(1)_BASE_DIR) holds no 1.0 layout: build it first"; exit 1; }
+	mkdir -p $$($(1)_PATCH_DIR)
+	$$(PYTHON) eco/netlist_patch.py --base $$($(1)_BASE_DIR)/6_final.v --revised $$($(1)_SYN_DIR)/dte_top.v \
+	  --liberty $$(EQ_LIBS) --prefix fix_ --patch $$($(1)_PATCH_DIR)/patch.tsv --report $$($(1)_PATCH_DIR)/patch.rpt \
+	  > $$($(1)_PATCH_DIR)/patch.log 2>&1 || { tail -20 $$($(1)_PATCH_DIR)/patch.log; exit 1; }
+	grep -E '^(attempt|cells|points)' $$($(1)_PATCH_DIR)/patch.rpt
+
+$(1)-final: $(1)-patch
+	$$(MAKE) $(1)-layout
+
+.PHONY: $(1)-layout
+$(1)-layout:
+	rm -rf $$($(1)_PNR_DIR)
+	mkdir -p $$($(1)_PNR_DIR)/logs
+	$$(PNR_ENV) RESULTS_DIR=$$($(1)_PNR_DIR) ECO_BASE_DIR=$$($(1)_BASE_DIR) ECO_PATCH=$$($(1)_PATCH_DIR)/patch.tsv \
+	  $$(PNR_BATCH) $$(PNR_LOG_OPTION) $$($(1)_PNR_DIR)/logs/6_eco.log flow/eco.tcl
+	$$(MAKE) -o $$($(1)_PNR_DIR)/6_final.def PNR_DIR=$$($(1)_PNR_DIR) $$($(1)_PNR_DIR)/6_final.gds
+	head -5 $$($(1)_PNR_DIR)/reports/final.rpt
+	tail -2 $$($(1)_PNR_DIR)/reports/final.rpt
+
+$(1)-equivalence:
+	$$(call fix_equivalence,$(1))
+
+# The frozen table's except list, written from the patch into the sign-off configuration
+$(1)-frozen:
+	$$(PYTHON) eco/frozen.py --patch $$($(1)_PATCH_DIR)/patch.tsv --config $$($(1)_CONFIG) --write
+
+$(1)-frozen-check:
+	$$(PYTHON) eco/frozen.py --patch $$($(1)_PATCH_DIR)/patch.tsv --config $$($(1)_CONFIG)
+endef
+
+$(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_layout,$(revision))))
+
+# The except list check must stop a configuration whose list another patch gave, and a patch record
+# that it cannot read.
+.PHONY: frozen-bad
+
+frozen-bad:
+	mkdir -p build/fix/bad
+	! $(PYTHON) eco/frozen.py --patch tests/cases/frozen_patch.tsv --config tests/cases/frozen_stale.toml \
+	  > build/fix/bad/frozen_stale.txt
+	grep "FAIL frozen: the except list of tests/cases/frozen_stale.toml differs" build/fix/bad/frozen_stale.txt
+	! $(PYTHON) eco/frozen.py --patch tests/cases/frozen_garbled.tsv --config tests/cases/frozen_stale.toml \
+	  > build/fix/bad/frozen_garbled.txt
+	grep "FAIL frozen: .*unreadable patch record" build/fix/bad/frozen_garbled.txt
+	@echo "frozen-bad: both bad inputs fail, as they must"
+
+# Sign-off of one revision, and the project's own checks on its layout
+# $(1) revision
+define fix_signoff
+$(1)_SCRIPTS := scan-shift reset-x-netlist $(1)-equivalence power-table slvt outline clock-table-compare
+$(1)_SCRIPT_FILES := SCAN_NETLIST=$$($(1)_PNR_DIR)/6_final.v SCAN_CHAINS=$$($(1)_PNR_DIR)/scan_chains.txt \
+  SCAN_SHIFT_DIR=$$($(1)_DIR)/scan_shift RESET_X_NETLIST=$$($(1)_PNR_DIR)/6_final.v RESET_X_DIR=$$($(1)_DIR)/reset_x \
+  POWER_NETLIST=$$($(1)_PNR_DIR)/6_final.v POWER_DEF=$$($(1)_PNR_DIR)/6_final.def \
+  POWER_SPEF=$$($(1)_PNR_DIR)/6_final.spef POWER_DESIGN=$$($(1)_DESIGN) POWER_TB_DIR=$$($(1)_SRC)/tb \
+  POWER_DIR=$$($(1)_DIR)/power POWER_REVISION=$(1) \
+  CLOCK_FINAL_PNR=$$($(1)_PNR_DIR) CLOCK_FINAL_DIR=build/clock/$(1)
+
+$(1)-signoff: $(1)-final
+	status=0; \
+	$$(MAKE) $(1)-frozen-check || status=1; \
+	$$(MAKE) views PNR_DIR=$$($(1)_PNR_DIR) VIEWS_DIR=$$($(1)_VIEWS_DIR) VIEW_REVISION=$$($(1)_VIEW_REVISION) || status=1; \
+	$$(SIGNOFF) run $$($(1)_CONFIG) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_OPTIONS) || status=1; \
+	for script in $$($(1)_SCRIPTS); do \
+	  $$(MAKE) $$$$script $$($(1)_SCRIPT_FILES) || { echo "check $$$$script failed"; status=1; }; \
+	done; \
+	exit $$$$status
+endef
+
+$(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_signoff,$(revision))))
