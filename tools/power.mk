@@ -9,3 +9,6 @@ POWER_PNR = $(PNR) -no_init -threads $(POWER_THREADS) -exit
 
 # State times of the netlist's nets from a start in ps, for the note on unknown nets
 power_sim_states = --activity $(1) --activity-scope dte_tb.dut --activity-from $(2)
+
+# Registers start from values drawn from a seed in $(1), in place of X
+power_sim_seeded = -initreg random:$(1)
