@@ -117,7 +117,7 @@ ECO_SIGNOFF_SCRIPTS := scan-shift reset-x-netlist eco-equivalence power-table sl
 ECO_SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
   SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift RESET_X_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_X_DIR=$(ECO_DIR)/reset_x \
   POWER_NETLIST=$(ECO_PNR_DIR)/6_final.v POWER_DEF=$(ECO_PNR_DIR)/6_final.def POWER_SPEF=$(ECO_PNR_DIR)/6_final.spef \
-  POWER_DESIGN=$(ECO_DESIGN) POWER_TB_DIR=$(ECO_SRC)/tb POWER_DIR=$(ECO_DIR)/power POWER_REVISION=final
+  POWER_DESIGN=$(ECO_DESIGN) "POWER_PATCHES=$(ECO_PATCHES)" POWER_DIR=$(ECO_DIR)/power POWER_REVISION=final
 
 eco-signoff: eco-final
 	status=0; \

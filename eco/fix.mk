@@ -165,7 +165,7 @@ $(1)_SCRIPTS := scan-shift reset-x-netlist $(1)-equivalence power-table slvt out
 $(1)_SCRIPT_FILES := SCAN_NETLIST=$$($(1)_PNR_DIR)/6_final.v SCAN_CHAINS=$$($(1)_PNR_DIR)/scan_chains.txt \
   SCAN_SHIFT_DIR=$$($(1)_DIR)/scan_shift RESET_X_NETLIST=$$($(1)_PNR_DIR)/6_final.v RESET_X_DIR=$$($(1)_DIR)/reset_x \
   POWER_NETLIST=$$($(1)_PNR_DIR)/6_final.v POWER_DEF=$$($(1)_PNR_DIR)/6_final.def \
-  POWER_SPEF=$$($(1)_PNR_DIR)/6_final.spef POWER_DESIGN=$$($(1)_DESIGN) POWER_TB_DIR=$$($(1)_SRC)/tb \
+  POWER_SPEF=$$($(1)_PNR_DIR)/6_final.spef POWER_DESIGN=$$($(1)_DESIGN) "POWER_PATCHES=$$($(1)_PATCHES)" \
   POWER_DIR=$$($(1)_DIR)/power POWER_REVISION=$(1) \
   CLOCK_FINAL_PNR=$$($(1)_PNR_DIR) CLOCK_FINAL_DIR=build/clock/$(1)
 
