@@ -28,10 +28,10 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-eco ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
+.PHONY: ci ci-function ci-eco ci-fix ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function ci-eco ci-fix fix-case-bad eco_fix-case-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -41,6 +41,13 @@ ci-function:
 ci-eco: eco-sources
 	$(SIGNOFF) run signoff/dte_eco.toml --only lock,design,bench,coverage \
 	  --out build/signoff/ci_eco -j $(SIGNOFF_JOBS)
+
+# The 1.1 revisions' design descriptions and benches, on their patched copies
+ci-fix: fix-sources eco_fix-sources
+	$(SIGNOFF) run signoff/dte_fix.toml --only lock,design,bench,coverage \
+	  --out build/signoff/ci_fix -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dte_eco_fix.toml --only lock,design,bench,coverage \
+	  --out build/signoff/ci_eco_fix -j $(SIGNOFF_JOBS)
 
 ci-early: $(PNR_DIR)/4_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def \

@@ -421,14 +421,73 @@ reset. They are not cleared by ARM, so an event between the queuing of the final
 disarm (a command error, say) is reported in the first marker of the next armed period. An event in
 the cycles around the queuing of a marker is reported either in that marker or in the next one.
 Out-of-range writes are counted while armed, the ARM clear included, so that the counts of all
-markers add up to the out-of-range writes observed while armed, up to saturation. Counting starts
-with device writes observed two cycles after the ARM transfer (the cycle after ARM takes effect),
-and host writes observed before the ARM transfer are never counted.
+markers add up to the out-of-range writes observed while armed, up to saturation. A write is taken
+at its port only while the engine is armed in that port's clock domain, and its count reaches the
+counter two core cycles (device) or four to five core cycles (host, through the FIFO) after it is
+observed. The table gives the marker that counts a write observed a given number of core cycles
+after a transfer (negative numbers are before it). For a host write the cycle is the core cycle in
+which its CXL edge falls.
 
-A known fault of the frozen RTL breaks that sum in one corner: a device write observed exactly two
-cycles after the transfer of the final marker, or a host write observed just after it, waits in its
-port register behind the closed log or host gate and is counted in the first marker after the next
-ARM. The count is a diagnostic figure, and the testbench does not check that case.
+.. list-table:: Marker that counts an out-of-range write
+   :header-rows: 1
+
+   * - transfer
+     - port
+     - -2 and -1
+     - 0
+     - +1
+     - +2 and +3
+   * - marker of a scan pass or pass 0
+     - device, host
+     - next marker
+     - next marker
+     - next marker
+     - next marker
+   * - final marker
+     - device
+     - pass 0 after the next ARM
+     - pass 0 after the next ARM
+     - never
+     - never
+   * - final marker
+     - host
+     - -2 depends on phase, -1 never
+     - never
+     - never
+     - never
+   * - ARM
+     - device
+     - never
+     - never
+     - never
+     - pass 0
+   * - ARM
+     - host
+     - never
+     - never
+     - never
+     - never
+
+A device write observed three cycles or more before a marker transfer, and a host write four
+cycles or more before it, is counted in that marker or the next one, depending on when the marker
+was queued. For the final marker this means that every write from then up to the column of the
+table is reported in pass 0 after the next ARM, because ARM does not clear the count. Host writes
+after an ARM are never counted up to +5, depend on the phase at +6 and are always counted from +7.
+
+The phase-dependent cells come from the CXL clock crossing. A host write at -2 around the final
+marker, or at +6 after an ARM, lands on one side or the other of the CXL edge at which the host
+port sees the armed state change. The design gives exactly one outcome for each clock phase, and
+the testbench accepts either. For example, with the final marker transferred in cycle 1000, device
+writes in cycles 998 to 1000 are counted in pass 0 of the next armed period, and device writes in
+1001 to 1003 are not counted at all.
+
+Release 1.0
+^^^^^^^^^^^
+
+In release 1.0 the port registers take every write, armed or not. A device write observed exactly
+two cycles after the transfer of the final marker, or a host write observed just after it, waits in
+its port register behind the closed log or host gate and is counted in the first marker after the
+next ARM. The count is a diagnostic figure, and the release 1.0 testbench does not check that case.
 
 Order on the stream
 ~~~~~~~~~~~~~~~~~~~

@@ -158,7 +158,12 @@ frozen-bad:
 	! $(PYTHON) eco/frozen.py --patch tests/cases/frozen_garbled.tsv --config tests/cases/frozen_stale.toml \
 	  > build/fix/bad/frozen_garbled.txt
 	grep "FAIL frozen: .*unreadable patch record" build/fix/bad/frozen_garbled.txt
-	@echo "frozen-bad: both bad inputs fail, as they must"
+	cp tests/cases/frozen_garbled.tsv build/fix/bad/port_buffers_garbled.tsv
+	! $(PYTHON) eco/port_buffers.py --base tests/cases/scan_shift_module.v --patch build/fix/bad/port_buffers_garbled.tsv \
+	  > build/fix/bad/port_buffers.txt
+	grep "FAIL port_buffers: .*unreadable patch record" build/fix/bad/port_buffers.txt
+	cmp tests/cases/frozen_garbled.tsv build/fix/bad/port_buffers_garbled.tsv
+	@echo "frozen-bad: every bad input fails, as it must"
 
 # Sign-off of one revision, and the project's own checks on its layout
 # $(1) revision

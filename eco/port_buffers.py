@@ -44,7 +44,8 @@ def main():
     with open(args.patch) as patch_file:
         records = [line.rstrip("\n").split("\t") for line in patch_file if line.strip()]
     for number, words in enumerate(records, 1):
-        if words[0] not in ("net", "cell", "connect", "remove"):
+        fields = {"net": (2,), "cell": (3,), "connect": (5, 6), "remove": (2,)}
+        if len(words) not in fields.get(words[0], ()):
             fail(f"{args.patch}:{number}: unreadable patch record: {' '.join(words)}")
 
     removed = {words[1] for words in records if words[0] == "remove"}
