@@ -199,3 +199,54 @@ reports, and run S7 covers them for both revisions.
        the base's.
      - Run S7: tables of both revisions, in the Integration document. ``make clock-table-bad``
        shows the comparison fails on a branch that lost sinks or moved.
+
+Release 1.1 review
+------------------
+
+Release 1.0 was read again as chip integration reads it (RR for this review). Both items are taken
+into release 1.1, whose fix is an ECO on each routed 1.0 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-1
+     - serious
+     - An out-of-range write taken by a port register in the last cycles before the log or host
+       gate closes after the final marker waits there and is counted in the first marker after the
+       next ARM, so the counts of all markers do not add up to the writes observed while armed. The
+       marker edge case (``+test=rearm``, six rounds of writes on both ports in every cycle from two
+       before to three after the final marker's transfer and the ARM transfer) reads
+       ``FIGURE out_of_range_miscount 6`` on the 1.0 RTL of both revisions.
+     - The port registers of ``dte_obs_dev`` and ``dte_obs_host`` take a write only while armed in
+       their own domain (``eco/fix/rtl.patch``). The Interface document's Markers section gives,
+       per port and cycle, which marker counts each write, and the reference model follows it with
+       an exact count in the edge case.
+     - ``make fix-case-bad`` and ``make eco_fix-case-bad`` (must fail on 1.0, in CI), and the
+       benches of both 1.1 revisions (``ci-fix``), where the edge case reads a miscount of 0.
+       Mutants of the changed logic are not yet run (see the README's open items).
+   * - RR-2a
+     - serious
+     - The idle figure came from the 2 us after power-up with both observe ports quiet. In the field
+       both ports write at full rate while the engine is disarmed after a migration, and whatever
+       that traffic toggles, or a migration leaves enabled, was left out.
+     - The workload run ends with a disarmed window after the final pass, marker and disarm, with both
+       ports at the load window's rate on 44 pages and the command port quiet
+       (``eco/fix/workload.patch``). The power check judges that window against full load at SS,
+       with TT and the quiet window beside it.
+     - ``make power-idle`` on all four layouts (run W1 on the 1.0 layouts), and
+       ``make power-idle-bad``.
+   * - RR-2b
+     - serious
+     - The power table's activity was four-state: about 36,500 of 78,000 nets stayed unknown for
+       more than half of the idle window, and 15,500 in the load window.
+     - Registers without reset start from seeded values in the gate-level runs, and the SRAM
+       models fill their contents and read ports from the same seed. The check gives the share of
+       nets left unknown in each window and fails above 2%.
+     - Run W1: 0 of 78,077 nets unknown in every window of the base. ``make power-idle-bad`` fails on
+       a case with 6.4% unknown.
