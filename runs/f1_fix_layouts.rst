@@ -33,25 +33,25 @@ Second try, commit 066c0ce
    SIGNOFF PARTIAL dte_fix (not signed off): 22 passed; not applicable: antenna
    SIGNOFF PARTIAL dte_eco_fix (not signed off): 22 passed; not applicable: antenna
 
-============================ ============== ==============
-Figure                       dte_fix        dte_eco_fix
-============================ ============== ==============
-1.0 database                 base           final
-Cells added by the patch     3              3
-Cells added by repair        0              1 buffer
-Cells removed                6              6
-Cells added (sign-off)       3              4
-Cells moved                  0              0
-Cells resized                0              0
-Nets rerouted                7              7, and 9 in repair
-Cells                        70,243         70,351
-Cell area (um2)              9,282.2        9,293.5
-Setup func SS / TT / FF (ps) +46.3 / +274.6 / +349.9   +42.0 / +275.2 / +350.0
-Hold func SS / TT / FF (ps)  +41.9 / +23.7 / +11.4     +43.0 / +23.7 / +11.4
-Setup shift SS / TT / FF     +194.5 / +446.9 / +580.9  +194.5 / +446.9 / +580.9
-Hold shift SS / TT / FF      +41.9 / +23.7 / +11.4     +43.0 / +23.7 / +11.4
-TNS, every mode and corner   0              0
-============================ ============== ==============
+============================ ========================== ==========================
+Figure                       dte_fix                    dte_eco_fix
+============================ ========================== ==========================
+1.0 database                 base                       final
+Cells added by the patch     3                          3
+Cells added by repair        0                          1 buffer
+Cells removed                6                          6
+Cells added (sign-off)       3                          4
+Cells moved                  0                          0
+Cells resized                0                          0
+Nets rerouted                7                          7, and 9 in repair
+Cells                        70,243                     70,351
+Cell area (um2)              9,282.2                    9,293.5
+Setup func SS / TT / FF (ps) +46.3 / +274.6 / +349.9    +42.0 / +275.2 / +350.0
+Hold func SS / TT / FF (ps)  +41.9 / +23.7 / +11.4      +43.0 / +23.7 / +11.4
+Setup shift SS / TT / FF     +194.5 / +446.9 / +580.9   +194.5 / +446.9 / +580.9
+Hold shift SS / TT / FF      +41.9 / +23.7 / +11.4      +43.0 / +23.7 / +11.4
+TNS, every mode and corner   0                          0
+============================ ========================== ==========================
 
 The three new cells are one AND2 for the device port register's input, and one inverter and one
 AND3 for the host's, whose armed flag comes from ``u_to_cxl``. Six gates of the 1.0 layout lose
