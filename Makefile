@@ -23,6 +23,7 @@ include checks/power.mk
 include checks/in_flight.mk
 include eco/eco.mk
 include eco/fix.mk
+include checks/fix_mutants.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml
@@ -31,7 +32,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-eco ci-fix ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco ci-fix fix-case-bad eco_fix-case-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function ci-eco ci-fix fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \

@@ -221,15 +221,21 @@ into release 1.1, whose fix is an ECO on each routed 1.0 database.
        gate closes after the final marker waits there and is counted in the first marker after the
        next ARM, so the counts of all markers do not add up to the writes observed while armed. The
        marker edge case (``+test=rearm``, six rounds of writes on both ports in every cycle from two
-       before to three after the final marker's transfer and the ARM transfer) reads
-       ``FIGURE out_of_range_miscount 6`` on the 1.0 RTL of both revisions.
+       before to three after the final marker's transfer and the ARM transfer, host writes running
+       on for eight more cycles after the final marker, past the host gate's last edge, and an
+       out-of-range line on each idle port's address) reads ``FIGURE out_of_range_miscount 12`` on
+       the 1.0 RTL of both revisions.
      - The port registers of ``dte_obs_dev`` and ``dte_obs_host`` take a write only while armed in
        their own domain (``eco/fix/rtl.patch``). The Interface document's Markers section gives,
        per port and cycle, which marker counts each write, and the reference model follows it with
        an exact count in the edge case.
      - ``make fix-case-bad`` and ``make eco_fix-case-bad`` (must fail on 1.0, in CI), and the
        benches of both 1.1 revisions (``ci-fix``), where the edge case reads a miscount of 0.
-       Mutants of the changed logic are not yet run (see the README's open items).
+       ``make fix-mutants`` and ``make eco_fix-mutants`` (in CI): six mutants of the added logic
+       (the armed term stuck at 1 or inverted, the AND made an OR, on each port), each caught by the
+       edge case run. With the first edge case, which stopped the host writes at +3 and drove 0 on
+       idle addresses, the host's stuck-at-1 and OR mutants survived; the host tail and the idle
+       address were added to catch them.
    * - RR-2a
      - serious
      - The idle figure came from the 2 us after power-up with both observe ports quiet. In the field

@@ -1,6 +1,6 @@
 --- a/tb/dte_ref_pkg.sv
 +++ b/tb/dte_ref_pkg.sv
-@@ -18,4 +18,16 @@
+@@ -18,4 +18,19 @@
    localparam int HOST_COUNT_LATENCY = 24;
  
 +  // Out-of-range writes at the marker and ARM edges, in core cycles from the transfer. A write
@@ -14,10 +14,13 @@
 +  localparam int HOST_FINAL_LAST = -2;
 +  localparam int DEVICE_ARM_FIRST = 2;
 +  localparam int HOST_ARM_FIRST = 6;
++  // Host edge writes after the final marker run this many core cycles past +3, beyond the last
++  // edge of the host's gated clock.
++  localparam int HOST_FINAL_TAIL = 8;
 +
    // A page copied again must have a write this close to the previous pass start (core cycles)
    localparam int DEVICE_BOUND = 6;
-@@ -155,4 +167,7 @@
+@@ -155,4 +170,7 @@
      longint late [$];
      bit maybe_reported [$];
 +    longint observed [$];
@@ -25,7 +28,7 @@
 +    bit optional [$];
  
      function new(string flag_name);
-@@ -160,8 +175,12 @@
+@@ -160,8 +178,12 @@
      endfunction
  
 -    function void add(longint early_cycle, longint late_cycle);
@@ -39,7 +42,7 @@
 +      optional.push_back(may_drop);
      endfunction
  
-@@ -170,4 +189,7 @@
+@@ -170,4 +192,7 @@
        late.delete();
        maybe_reported.delete();
 +      observed.delete();
@@ -47,7 +50,7 @@
 +      optional.delete();
      endfunction
  
-@@ -176,4 +198,49 @@
+@@ -176,4 +201,49 @@
        late.delete(index);
        maybe_reported.delete(index);
 +      observed.delete(index);
@@ -97,7 +100,7 @@
 +      return miscount;
      endfunction
  
-@@ -217,9 +284,12 @@
+@@ -217,9 +287,12 @@
            fail($sformatf("marker of pass %0d counts a %s event of cycle %0d", pass_number, name, early[i]));
        for (int i = int'(count); i < early.size(); i++)
 -        if (late[i] < start_cycle)
@@ -111,7 +114,7 @@
 +          remove(i);
      endfunction
    endclass
-@@ -388,4 +458,8 @@
+@@ -388,4 +461,8 @@
      line_record allocation [$];
  
 +    // exact out-of-range counts, for runs that keep their writes away from the marker pushes
@@ -120,13 +123,13 @@
 +
      int markers_seen = 0;
      longint lines_seen = 0;
-@@ -474,5 +548,4 @@
+@@ -474,5 +551,4 @@
        command_errors.clear();
        host_lost.clear();
 -      out_of_range.clear();
        last_pass_accept = cycle;
        pass = new(0, 1'b0, cycle, cycle);
-@@ -506,6 +579,6 @@
+@@ -506,6 +582,6 @@
        // ARM takes effect in the cycle after its transfer, and device writes count from the one after
        if (!in_range(line)) begin
 -        if (armed && arm_cycle >= 0 && (host || cycle > arm_cycle + 1))
@@ -135,7 +138,7 @@
 +          out_of_range_write(cycle, host);
          return;
        end
-@@ -534,4 +607,16 @@
+@@ -534,4 +610,16 @@
      endfunction
  
 +    function void out_of_range_write(longint cycle, bit host);
@@ -152,7 +155,7 @@
 +
      function void cxl_reset(longint early_cycle, longint late_cycle);
        if (armed)
-@@ -696,5 +781,15 @@
+@@ -696,5 +784,15 @@
        command_errors.check_flag(header[50], pass.accept_cycle, cycle, pass.number);
        host_lost.check_flag(header[49], pass.accept_cycle, cycle, pass.number);
 -      out_of_range.check_count(data[95:64], pass.accept_cycle, cycle, pass.number);
@@ -171,14 +174,17 @@
        // pass 0 copies the whole region
 --- a/tb/dte_tb.sv
 +++ b/tb/dte_tb.sv
-@@ -132,4 +132,6 @@
+@@ -132,4 +132,9 @@
    line_record host_write_back_record [$];
    bit device_avoid_in_flight = 1'b0;
 +  longint host_edge_first = -1;
 +  longint host_edge_last = -2;
++  // In the marker edge rounds an idle port's address carries an out-of-range line, so that a write
++  // taken without its valid is counted and caught.
++  bit idle_out_of_range = 1'b0;
    int host_reset_page = -1;
    int hold_run = 0;
-@@ -160,4 +162,7 @@
+@@ -160,4 +165,7 @@
    ready_pattern read_ready = new();
    ready_pattern stream_ready = new();
 +  bit hold_final_marker = 1'b0;
@@ -186,7 +192,14 @@
 +  longint final_marker_release = -1;
    bit agents_exact = 1'b0;
    int recall_latency_min = 4;
-@@ -702,4 +707,9 @@
+@@ -443,5 +451,5 @@
+     end
+     dev_wr_valid = want;
+-    dev_wr_addr = want ? line : '0;
++    dev_wr_addr = want ? line : idle_out_of_range ? 29'(LINE_LIMIT + 4096 + n % 64) : '0;
+     if (!want)
+       return;
+@@ -702,4 +710,9 @@
      bit ready;
      ready = stream_ready.step(rng);
 +    if (hold_final_marker && operational && cs_valid === 1'b1 && cs_data[575] && cs_data[560]) begin
@@ -196,7 +209,7 @@
 +    end
      cs_ready = ready;
      if (operational && cs_valid === 1'b1) begin
-@@ -778,4 +788,7 @@
+@@ -778,4 +791,7 @@
        line = host_due_line.pop_front();
        void'(host_due_ns.pop_front());
 +    end else if (equivalent >= host_edge_first && equivalent <= host_edge_last) begin
@@ -204,7 +217,14 @@
 +      line = 29'(LINE_LIMIT + 2048 + equivalent % 64);
      end else if (host.directed.size() > 0) begin
        want = 1'b1;
-@@ -1726,4 +1739,61 @@
+@@ -791,5 +807,5 @@
+       line = {host_reset_page[18:0], line[9:0]};
+     host_wr_valid = want;
+-    host_wr_addr = want ? line : '0;
++    host_wr_addr = want ? line : idle_out_of_range ? 29'(LINE_LIMIT + 4096 + equivalent % 64) : '0;
+     if (!want)
+       return;
+@@ -1726,4 +1742,65 @@
      wait_cycles(80);
      first_writes_after_arm(first_page + 30, first_page + 32);
 +
@@ -212,12 +232,14 @@
 +  endtask
 +
 +  // Out-of-range writes on both ports in every cycle from two before to three after a transfer
-+  // in cycle `cycle`. Host writes go out at each CXL edge that falls in those core cycles.
-+  task automatic edge_writes(longint cycle);
++  // in cycle `cycle`. Host writes go out at each CXL edge that falls in those core cycles, and
++  // `host_tail` cycles further, so that after the final marker they reach past the last edge of
++  // the host's gated clock.
++  task automatic edge_writes(longint cycle, int host_tail = 0);
 +    for (longint offset = -2; offset <= 3; offset++)
 +      device_at[cycle + offset] = 29'(LINE_LIMIT + (cycle + offset) % 64);
 +    host_edge_first = cycle - 2;
-+    host_edge_last = cycle + 3;
++    host_edge_last = cycle + 3 + host_tail;
 +  endtask
 +
 +  // Rounds of ARM, pass 0 and final pass on one page, with edge writes around each ARM and each
@@ -232,6 +254,7 @@
 +    do_command(region_command(page, page));
 +    reference.out_of_range_exact = 1'b1;
 +    hold_final_marker = 1'b1;
++    idle_out_of_range = 1'b1;
 +    for (int round = 0; round <= rounds; round++) begin
 +      int markers;
 +      markers = reference.markers_seen;
@@ -254,7 +277,7 @@
 +        wait_cycles(1);
 +      release_cycle = core_cycle + 6 + rng.range(0, 8);
 +      if (round < rounds)
-+        edge_writes(release_cycle);
++        edge_writes(release_cycle, HOST_FINAL_TAIL);
 +      final_marker_release = release_cycle;
 +      wait_markers(markers + 2, 20000);
 +      if (reference.final_marker_cycle != release_cycle)
@@ -262,6 +285,7 @@
 +      wait_cycles(20);
 +    end
 +    hold_final_marker = 1'b0;
++    idle_out_of_range = 1'b0;
 +    reference.out_of_range_exact = 1'b0;
 +    $display("FIGURE out_of_range_miscount %0d", reference.out_of_range_miscount);
    endtask
