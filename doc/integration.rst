@@ -23,6 +23,40 @@ entry table to drain (96.9% of full rate over eight pages, against 100% in the b
 passes are the same in both. Both revisions are signed off and each has its own set of views (see
 `Hand-off views`_).
 
+Release 1.1 adds one revision beside each of these, with the out-of-range count fault fixed (see
+`Known fault of the frozen RTL`_ and the Specification's Release 1.1 section). Each is a functional
+ECO on its 1.0 routed database, with the same outline, pins, supply mesh, clock tree and placement,
+so all four revisions are interchangeable in the parent's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Revision
+     - Release
+     - Database to take
+     - Views
+   * - base (``dte``)
+     - 1.0
+     - ``build/pnr/6_final.odb``
+     - ``views/``, or ``build/views``
+   * - final (``dte_eco``)
+     - 1.0
+     - ``build/eco/pnr/6_final.odb``
+     - ``views/final/``, or ``build/eco/views``
+   * - ``dte_fix``
+     - 1.1
+     - ``build/fix/pnr/6_final.odb``
+     - ``views/fix/``, or ``build/fix/views``
+   * - ``dte_eco_fix``
+     - 1.1
+     - ``build/eco_fix/pnr/6_final.odb``
+     - ``views/final_fix/``, or ``build/eco_fix/views``
+
+Take a 1.1 revision in place of its 1.0 revision: ``dte_fix`` for the base, ``dte_eco_fix`` for the
+final revision. ``make signoff`` builds all four databases; ``make fix-final`` and
+``make eco_fix-final`` build a 1.1 database alone, on a 1.0 database that must have been built.
+
 Clocks
 ------
 
@@ -310,7 +344,10 @@ write is out of range, it is counted in the first marker after the next ARM, not
 marker. Software then sees an out-of-range count that is one higher than the writes that it saw
 in that armed period, and the count of the previous period one lower. The count is a diagnostic
 figure. No page is lost and no bit is wrong, because an out-of-range write is never logged. Both
-revisions have the fault, and the Interface document (section Markers) describes it.
+1.0 revisions have the fault, and the Interface document (section Markers, Release 1.0) describes
+it. Release 1.1 fixes it in ``dte_fix`` and ``dte_eco_fix``: a port register takes a write only
+while armed in its own clock domain, so the counts of all markers add up to the out-of-range writes
+observed while armed.
 
 Hand-off views
 --------------
@@ -321,5 +358,8 @@ or the layouts have been built: the base's into ``build/views`` and the final re
 (``dte_top_SS.lib`` and so on), the netlist, the SPEF, the functional and shift SDC standing alone,
 the GDS, and ``manifest.tsv``, which gives each file's hash, revision, commit and run. The LEF and
 the Liberty files are also committed, the base's in ``views/`` and the final revision's in
-``views/final/``, and ``views/README.rst`` gives the caveats of each view. The two abstracts are
+``views/final/``, and ``views/README.rst`` gives the caveats of each view. The 1.1 revisions' views
+are written by their sign-off targets (``make fix-signoff``, ``make eco_fix-signoff``, both part of
+``make signoff``) into ``build/fix/views`` and ``build/eco_fix/views``, and committed in
+``views/fix/`` and ``views/final_fix/``. The two abstracts are
 equal, and the timing models differ by a few picoseconds where the ECO changed or rerouted nets.

@@ -888,11 +888,23 @@ SRAMs' own leakage (about 0.13 mW each in their views) does not count against th
 on standard-cell power.
 
 We therefore expect the disarmed standard-cell power to lie well below 15% of full load. The check
-(``make power-idle``) compares the disarmed window of the workload run with its full-load window, on
+(``make power-idle``) compares a disarmed window of the workload run with its full-load window, on
 the routed netlist with its extracted parasitics, at TT and at SS. The limit is judged at SS, where
 the ratio is worst. Idle power there is mostly leakage, which at 100 C is about seven times that at
-TT, while the switching power of full load falls with the lower supply. On the routed block the
-ratio is 7.8% at SS (1.17 of 15.06 mW) and 3.7% at TT (run S7).
+TT, while the switching power of full load falls with the lower supply.
+
+In the field the engine spends most of its life disarmed after a migration, while the fabric and
+the host go on writing. Since release 1.1 the judged window is therefore a disarmed window after a
+completed migration (final pass, marker, disarm), with both observe ports at the full-load window's
+rate on 44 pages and the command port quiet (``eco/fix/workload.patch``, Design review RR-2a). The
+quiet window after power-up is reported beside it. Registers without reset start from seeded
+values and the SRAM models from seeded contents, so that no figure rests on unknown nets; the check
+gives the share of nets that stay unknown for more than half of each window and fails above 2%
+(RR-2b). On all four layouts the ratio under traffic is 8.10% at SS and 3.85 to 3.86% at TT, the
+quiet window 7.98 to 7.99% at SS, and no net is left unknown (runs W1 and F1). The observe ports'
+gates stay closed while disarmed, so their traffic adds only about 0.02 mW, in the port registers
+and the range check. Release 1.0 judged the quiet window alone, four-state: 7.8% at SS and 3.7% at
+TT (run S7).
 
 Final revision
 --------------
@@ -961,6 +973,46 @@ they are stale at the destination.
 
 The final revision's sign-off holds ``final_copy_rate_pct`` to the target as a goal.
 
+Release 1.1
+-----------
+
+Release 1.0 has one known fault, in both revisions: an out-of-range write taken by an observe port's
+register at the last edge before its gate closes after the final marker waits there, behind the
+closed gate, and is counted in the first marker after the next ARM (Design review RR-1). The
+counts of all markers then do not add up to the out-of-range writes observed while armed. Release
+1.1 fixes it in both revisions, without reopening the frozen RTL, as a functional ECO on each
+revision's routed 1.0 database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Revision
+     - 1.0 database
+     - Sources
+   * - ``dte_fix``
+     - base (``build/pnr``)
+     - frozen RTL, ``eco/fix/rtl.patch``
+   * - ``dte_eco_fix``
+     - final (``build/eco/pnr``)
+     - frozen RTL, ``eco/rtl.patch``, ``eco/fix/rtl.patch``
+
+The change is one term in each port register: ``dte_obs_dev`` takes ``dev_wr_valid & armed`` and
+``dte_obs_host`` takes ``host_wr_valid & armed``, where the host's armed flag is the one that
+already crosses to ``cxl_clk`` (``armed_cxl``), so no new crossing is made. A write is then taken
+only while armed in its own domain, and none waits behind a closed gate. The Interface document's
+Markers section gives, per port and per cycle around each marker and ARM, which marker counts a
+write; the reference model follows it and checks the counts exactly in the marker edge case of the
+``rearm`` run.
+
+On the layout the change is three cells (an AND2 at the device port register, an inverter and an
+AND3 at the host's) and six cells removed (the hold cells between the 1.0 input buffers and the old
+register inputs, and two gates of the old logic), with seven nets rerouted. The new gates take
+the outputs of the 1.0 input buffers (``eco/port_buffers.py``). No register is added, so the clock
+tree, the scan chains, placement, pins and outline stay as in 1.0, which each configuration's
+``[frozen]`` table checks against its 1.0 database. The patch and the except lists are written by
+``eco/netlist_patch.py`` and ``eco/frozen.py`` from the databases (run F1).
+
 Verification
 ------------
 
@@ -1016,10 +1068,17 @@ command's timing is the block's whole timing.
 
 These checks have known limits:
 
-- The power table's gate-level run is four-state. About 15,500 of 78,000 nets stay unknown for more
-  than half of the full-load window (36,500 in the idle window), so their activity and the
-  state-dependent leakage are uncertain. The SRAM columns at SS use the typical views, since the
-  SRAMs have no others.
+- The power table's gate-level run starts its registers without reset and its SRAM contents from
+  one seed. Another seed has not run. The seeded SRAM models also hide the unknowns that the bench
+  models drive on a disabled edge. In release 1.0 the run was four-state, with about 15,500 of
+  78,000 nets unknown for more than half of the full-load window (36,500 in the idle window). The
+  SRAM columns at SS use the typical views, since the SRAMs have no others.
+- Release 1.1: the marker edge case checks counts exactly only in its own rounds; other markers keep
+  the reference model's early and late window. Two host cells (two cycles before the final marker
+  and six after ARM) depend on the phase of ``cxl_clk``, and the model accepts either outcome there.
+  The bound of three cycles before a marker on the host side rests on the measured minimum host
+  delay. The mutants of the change (``make fix-mutants``) are six, written by hand over the added
+  logic, each run in the ``rearm`` run alone.
 - The restart figures of the final pass rest on three to six device writes in one seeded run. Over
   four seeds and shorter intervals the streamed rate ranged from 94.95% (one write in about 1,536
   cycles) to 96.8%, so the 95% goal is held only for the quiet pass.
