@@ -15,7 +15,8 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(VIEW_CHECK_BUILT)
 	$(VIEW_MANIFEST)
 
-# Both revisions, each from its own final layout, which must have been built
+# Every revision, each from its own final layout, which must have been built: the two of release
+# 1.0 and the two of release 1.1
 VIEW_REVISION ?= base
 ECO_VIEWS_DIR := build/eco/views
 
@@ -24,6 +25,9 @@ ECO_VIEWS_DIR := build/eco/views
 views-all:
 	$(MAKE) views
 	$(MAKE) views PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=final
+	$(foreach revision,$(FIX_REVISIONS),\
+	  $(MAKE) views PNR_DIR=$($(revision)_PNR_DIR) VIEWS_DIR=$($(revision)_VIEWS_DIR) \
+	    VIEW_REVISION=$($(revision)_VIEW_REVISION) &&) true
 
 # Manifest
 # One row a file: its content hash, the revision, the commit of the checkout (marked "modified" when
@@ -143,7 +147,8 @@ views-check-bad:
 	@echo "the views check passed the consistent set and stopped every broken one"
 
 # Committed copies of the abstract and the timing models
-VIEW_COMMITTED_DIR ?= $(if $(filter final,$(VIEW_REVISION)),views/final,views)
+# views/ for the base, views/REVISION for the others (final, fix, final_fix)
+VIEW_COMMITTED_DIR ?= $(if $(filter base,$(VIEW_REVISION)),views,views/$(VIEW_REVISION))
 
 views-update: views
 	mkdir -p $(VIEW_COMMITTED_DIR)
