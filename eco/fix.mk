@@ -136,6 +136,16 @@ $(1)-layout:
 $(1)-equivalence:
 	$$(call fix_equivalence,$(1))
 
+# Picture of the routed layout, committed as doc/figures/layout_REVISION.png. It is drawn straight
+# from the revision's database: the base flow's picture rule would remake the layout in that folder.
+.PHONY: $(1)-picture
+$(1)-picture:
+	@test -f $$($(1)_PNR_DIR)/6_final.def || { echo "$$($(1)_PNR_DIR) holds no 1.1 layout: run make $(1)-final first"; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$$(FLOW_HOME) RESULTS_DIR=$$($(1)_PNR_DIR) PICTURE=$$($(1)_PNR_DIR)/layout_full.png \
+	  PICTURE_STAGE=final $$(OPENROAD) -no_init -threads $$(PNR_THREADS) -exit flow/picture.tcl
+	$$(CONVERT) $$($(1)_PNR_DIR)/layout_full.png -filter Box -resize 50% -dither None -colors 32 -strip \
+	  doc/figures/layout_$(1).png
+
 # The frozen table's except list, written from the patch into the sign-off configuration
 $(1)-frozen:
 	$$(PYTHON) eco/frozen.py --patch $$($(1)_PATCH_DIR)/patch.tsv --config $$($(1)_CONFIG) --write
