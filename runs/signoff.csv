@@ -54,3 +54,61 @@ dte_eco,setup_slack_ns,0.041976
 dte_eco,synth_cells,60856
 dte_eco,timed_endpoints,53953
 dte_eco,wire_length_um,641010
+dte_eco_fix,bench_copy_rate_pct,100
+dte_eco_fix,bench_cycles,47228
+dte_eco_fix,bench_final_copy_rate_pct,96.94
+dte_eco_fix,bench_final_restart_copy_rate_pct,96.18
+dte_eco_fix,bench_final_restart_interval_cycles,2048
+dte_eco_fix,bench_final_restart_net_rate_pct,85.78
+dte_eco_fix,bench_idle_end_ns,2027.6
+dte_eco_fix,bench_idle_start_ns,27.8
+dte_eco_fix,bench_load_end_ns,26026.3
+dte_eco_fix,bench_load_start_ns,3806.3
+dte_eco_fix,bench_log_rate_pct,100
+dte_eco_fix,bench_one_bank_log_rate_pct,98.6
+dte_eco_fix,bench_out_of_range_miscount,0
+dte_eco_fix,bench_pass0_copy_rate_pct,100
+dte_eco_fix,bench_stride_log_rate_pct,100
+dte_eco_fix,cell_area_um2,9293.53
+dte_eco_fix,core_area_um2,51960.2
+dte_eco_fix,die_area_um2,53987.4
+dte_eco_fix,eco_cells_added_or_moved,4
+dte_eco_fix,excepted_endpoints,19374
+dte_eco_fix,exceptions,9
+dte_eco_fix,hold_slack_ns,0.011443
+dte_eco_fix,max_delays_ns,1
+dte_eco_fix,period_ns,1.111
+dte_eco_fix,power_mw,156.962
+dte_eco_fix,setup_slack_ns,0.041968
+dte_eco_fix,synth_cells,60991
+dte_eco_fix,timed_endpoints,53953
+dte_eco_fix,wire_length_um,641459
+dte_fix,bench_copy_rate_pct,100
+dte_fix,bench_cycles,47228
+dte_fix,bench_final_copy_rate_pct,100
+dte_fix,bench_final_restart_copy_rate_pct,99.42
+dte_fix,bench_final_restart_interval_cycles,2048
+dte_fix,bench_final_restart_net_rate_pct,99.42
+dte_fix,bench_idle_end_ns,2027.6
+dte_fix,bench_idle_start_ns,27.8
+dte_fix,bench_load_end_ns,26026.3
+dte_fix,bench_load_start_ns,3806.3
+dte_fix,bench_log_rate_pct,100
+dte_fix,bench_one_bank_log_rate_pct,98.6
+dte_fix,bench_out_of_range_miscount,0
+dte_fix,bench_pass0_copy_rate_pct,100
+dte_fix,bench_stride_log_rate_pct,100
+dte_fix,cell_area_um2,9282.24
+dte_fix,core_area_um2,51960.2
+dte_fix,die_area_um2,53987.4
+dte_fix,eco_cells_added_or_moved,3
+dte_fix,excepted_endpoints,19372
+dte_fix,exceptions,9
+dte_fix,hold_slack_ns,0.011353
+dte_fix,max_delays_ns,1
+dte_fix,period_ns,1.111
+dte_fix,power_mw,156.936
+dte_fix,setup_slack_ns,0.046294
+dte_fix,synth_cells,60847
+dte_fix,timed_endpoints,53948
+dte_fix,wire_length_um,635912
