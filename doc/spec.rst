@@ -1059,6 +1059,30 @@ mutants that first survived, and each was seen to fail on its mutant.
        during a read of a third, which needs a region far longer than a short run can copy
      - none
 
+On the 1.1 revisions the command's draw (run D1) is caught 28 of 30 and 18 of 20 times in
+``dte_fix``, and 28 of 30 and 19 of 20 in ``dte_eco_fix``. Besides the two survivors of the table
+above (or, in ``dte_eco_fix``, one bit of a claim-queue wait, a draw of its own), two mutants that
+the 1.0 benches caught now survive, because the fix made them invisible at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant (release 1.1)
+     - What changes at the ports
+     - Test that catches it
+   * - Log gate enable stuck on (``u_log_gate``, pin ENA)
+     - Nothing: while disarmed the device port register now takes no write, so the log branch's
+       extra edges change no state that reaches a port. Only power changes.
+     - none; the ``region`` run caught it in 1.0. A test would have to watch the gated clock, which
+       the bench, run on the netlists too, does not reach.
+   * - Host gate enable stuck at 1 (``host_enable``)
+     - Nothing, for the same reason on the host port register; only power changes
+     - none; the ``region`` run caught it in 1.0
+
+The idle power check would show either mutant only if it raised the idle ratio above 15%; it has
+not been run on them.
+
 Besides the sign-off command, the project runs its own short checks on the layout: a scan shift
 simulation through all 16 chains (``checks/scan_shift.py``), a four-state reset run of the RTL and of
 the routed netlist (``tb/dte_reset_x_tb.sv``), the SLVT share, the outline and the disarmed-idle
