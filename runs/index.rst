@@ -29,8 +29,8 @@ S9  2f61113        bench at 34, 35 entries   not run      not run      not run  
 W1  97df69c        idle power under traffic  not run      not run      not run      not run  not run    not run      not run
 F1  066c0ce        1.1 ECO, base + fix       +46.3        0            +11.4        none     0          70,243       9,282.2
 F1  066c0ce        1.1 ECO, final + fix      +42.0        0            +11.4        none     0          70,351       9,293.5
-D1  5a0de89        1.1 full sign-off, fix    +46.3        0            +11.4        none     0          70,243       9,282.2
-D1  5a0de89        same, final + fix         +42.0        0            +11.4        none     0          70,351       9,293.5
+D1  77bd71c        1.1 full sign-off, fix    +46.3        0            +11.4        none     0          70,243       9,282.2
+D1  77bd71c        same, final + fix         +42.0        0            +11.4        none     0          70,351       9,293.5
 === ============== ========================= ============ ============ ============ ======== ========== ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,
