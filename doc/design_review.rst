@@ -236,7 +236,7 @@ into release 1.1, whose fix is an ECO on each routed 1.0 database.
        edge case run. With the first edge case, which stopped the host writes at +3 and drove 0 on
        idle addresses, the host's stuck-at-1 and OR mutants survived; the host tail and the idle
        address were added to catch them. The sign-off command's mutant draw on both 1.1
-       configurations passes its bars (runs D1 and S10); the two root gate enables stuck on, which
+       configurations passes its bars (28 of 30 and 18 of 20 in both, run S10); the two root gate enables stuck on, which
        1.0 caught, now survive because the fix hides them at the ports (Specification,
        Verification).
    * - RR-2a

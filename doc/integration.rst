@@ -214,49 +214,65 @@ Power and IR drop
 -----------------
 
 Power comes from the project's power check (``make power-table``) on each revision's routed netlist
-and extracted parasitics, with the activity of the testbench's workload run. Full load is the
-stretch in which both observe ports and the copy stream run at full rate (``load_start_ns`` to
-``load_end_ns``), and disarmed idle the stretch before ARM. The SRAMs appear twice: their Liberty
-views give about 70.5 mW at full load, and the specification adds an estimated load of 3 mW for each
-bitmap SRAM and 4 mW for each copy buffer (68 mW in all). Both are estimates, since the views are
-placeholders with typical-only figures. Figures in mW, run S7.
+and extracted parasitics, with the activity of the testbench's workload run, whose registers and
+SRAM contents start from seeded values. Full load is the stretch in which both observe ports and
+the copy stream run at full rate (``load_start_ns`` to ``load_end_ns``). Disarmed idle is taken in
+two windows: quiet, the stretch before the first ARM, and under traffic, a disarmed stretch after a
+completed migration with both observe ports writing at the full-load rate; the idle limit is judged
+on the second. The SRAMs appear twice: their Liberty views give about 70.5 mW at full load, and the
+specification adds an estimated load of 3 mW for each bitmap SRAM and 4 mW for each copy buffer
+(68 mW in all). Both are estimates, since the views are placeholders with typical-only figures.
+Standard-cell figures in mW, run S10; the 1.1 revisions equal their 1.0 revisions to 0.001 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 30 12 12 12 12 11 11
 
-   * - Revision and part
+   * - Revision, standard cells
      - Full load TT
      - Full load SS
-     - Idle TT
-     - Idle SS
-   * - Base, standard cells
-     - 18.23
-     - 15.06
-     - 0.67
-     - 1.17
-   * - Final, standard cells
-     - 18.26
-     - 15.09
-     - 0.67
-     - 1.17
+     - Traffic TT
+     - Traffic SS
+     - Quiet TT
+     - Quiet SS
+   * - Base and ``dte_fix``
+     - 18.080
+     - 14.943
+     - 0.697
+     - 1.211
+     - 0.678
+     - 1.193
+   * - Final and ``dte_eco_fix``
+     - 18.109
+     - 14.967
+     - 0.698
+     - 1.212
+     - 0.678
+     - 1.194
    * - SRAMs, Liberty (estimate)
-     - 70.55
-     - 70.54
-     - 2.58
-     - 2.58
+     - 70.456
+     - 70.456
+     - 2.578
+     - 2.578
+     - 2.578
+     - 2.578
    * - SRAMs, specification's load (estimate)
-     - 68.00
-     - 68.00
-     - 68.00
-     - 68.00
+     - 68.000
+     - 68.000
+     - 68.000
+     - 68.000
+     - 68.000
+     - 68.000
 
-The disarmed standard-cell power is 7.8% of full load at SS and 3.7% at TT in both revisions. The
-sign-off command's own power figure covers the same full-load window at TT, cells and SRAMs
-together, and gives the figure that its IR-drop check uses (see the run record of S7).
+The disarmed standard-cell power under traffic is 8.10% of full load at SS and 3.85 to 3.86% at TT in
+all four revisions (quiet: 7.98 to 7.99% and 3.75%), and no net stays unknown for more than half of
+any window. The tables by group are in ``doc/generated`` (``power_base.rst`` and the others,
+written by ``make doc-tables``). Release 1.0 gave 7.8% at SS and 3.7% at TT from the quiet window
+alone, with four-state activity (run S7). The sign-off command's own power figure covers the same
+full-load window at TT, cells and SRAMs together, and gives the figure that its IR-drop check uses.
 
 The block's static drop is limited to 2% of the supply on each rail, measured from its M9 pins,
-and sign-off measured 0.81% on VDD and 0.86% on VSS at full load (S7). The parent's drop from its bumps to those pins
+and sign-off measured 0.81% on VDD and 0.86% on VSS at full load in every revision (S10). The parent's drop from its bumps to those pins
 adds to it, so the parent's budget for each rail is the chip's budget less the block's measured
 drop.
 

@@ -1059,9 +1059,9 @@ mutants that first survived, and each was seen to fail on its mutant.
        during a read of a third, which needs a region far longer than a short run can copy
      - none
 
-On the 1.1 revisions the command's draw (run D1) is caught 28 of 30 and 18 of 20 times in
-``dte_fix``, and 28 of 30 and 19 of 20 in ``dte_eco_fix``. Besides the two survivors of the table
-above (or, in ``dte_eco_fix``, one bit of a claim-queue wait, a draw of its own), two mutants that
+On the 1.1 revisions the command's draw (run S10) is caught 28 of 30 and 18 of 20 times in both
+``dte_fix`` and ``dte_eco_fix``. Besides the two survivors of the table above (in ``dte_eco_fix`` one
+bit of a claim-queue wait takes the place of the claim grant, a draw of its own), two mutants that
 the 1.0 benches caught now survive, because the fix made them invisible at the ports:
 
 .. list-table::
