@@ -1,7 +1,7 @@
 # Simulator and layout tool of the power check (checks/power.mk)
 
 POWER_THREADS ?= 4
-POWER_SIM = $(SIM) sim --seed 1 --threads $(POWER_THREADS) --build-threads $(POWER_THREADS)
+POWER_SIM = $(SIM) sim --seed $(POWER_SEED) --threads $(POWER_THREADS) --build-threads $(POWER_THREADS)
 POWER_SIM_LIBRARY := -v
 POWER_SIM_GATES := -nospecify
 POWER_SIM_TOPS := --top dte_tb --top dte_power_tb
