@@ -23,7 +23,9 @@ include checks/power.mk
 include checks/in_flight.mk
 include eco/eco.mk
 include eco/fix.mk
+include eco/lp.mk
 include checks/fix_mutants.mk
+include checks/mutant_tests.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/dte.toml
@@ -32,7 +34,8 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-eco ci-fix ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco ci-fix fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
+ci: ci-function ci-eco ci-fix fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad \
+  mutant-tests mutant-tests-bad recovery-check-bad guard-band-bad equivalence-netlists-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -71,8 +74,9 @@ equivalence-place: $(PNR_DIR)/4_place.v
 
 # The whole sign-off, outside CI: synthesis and layout to GDS, then the command and the
 # project's own checks on the final layout, then the same for the final revision's ECO on that
-# layout, and for the 1.1 revisions, each an ECO on one of those two layouts. Every part runs, and
-# the target fails if one failed.
+# layout, for the 1.1 revisions, each an ECO on one of those two layouts, and for the 1.2 revisions,
+# each a leakage recovery on one of the 1.1 layouts. Every part runs, and the target fails if one
+# failed.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-table power-idle-bad slvt outline clock-table clock-table-bad
 SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
@@ -86,9 +90,10 @@ signoff: final layout-picture views
 	  $(MAKE) $$script $(SIGNOFF_SCRIPT_FILES) || { echo "check $$script failed"; status=1; }; \
 	done; \
 	$(MAKE) eco-signoff || { echo "the final revision's sign-off failed"; status=1; }; \
-	for revision in $(FIX_REVISIONS); do \
+	for revision in $(FIX_REVISIONS) $(LP_REVISIONS); do \
 	  $(MAKE) $$revision-signoff || { echo "the sign-off of revision $$revision failed"; status=1; }; \
 	done; \
+	$(MAKE) guard-band || { echo "check guard-band failed"; status=1; }; \
 	exit $$status
 
 # Generated tables of the documents, from the last make signoff
@@ -99,7 +104,18 @@ DOC_TABLES := $(CLOCK_BASE_DIR)/clock_table.rst:doc/generated/clock_base.rst \
   build/clock/fix/clock_table.rst:doc/generated/clock_fix.rst \
   build/clock/eco_fix/clock_table.rst:doc/generated/clock_eco_fix.rst \
   build/fix/power/power_table.rst:doc/generated/power_fix.rst \
-  build/eco_fix/power/power_table.rst:doc/generated/power_eco_fix.rst
+  build/eco_fix/power/power_table.rst:doc/generated/power_eco_fix.rst \
+  build/fix/power/seed_2/power_table.rst:doc/generated/power_fix_seed_2.rst \
+  build/eco_fix/power/seed_2/power_table.rst:doc/generated/power_eco_fix_seed_2.rst \
+  build/clock/lp/clock_table.rst:doc/generated/clock_lp.rst \
+  build/clock/eco_lp/clock_table.rst:doc/generated/clock_eco_lp.rst \
+  build/lp/power/power_table.rst:doc/generated/power_lp.rst \
+  build/eco_lp/power/power_table.rst:doc/generated/power_eco_lp.rst \
+  build/lp/power/seed_2/power_table.rst:doc/generated/power_lp_seed_2.rst \
+  build/eco_lp/power/seed_2/power_table.rst:doc/generated/power_eco_lp_seed_2.rst \
+  build/lp/leakage/leakage_table.rst:doc/generated/leakage_lp.rst \
+  build/eco_lp/leakage/leakage_table.rst:doc/generated/leakage_eco_lp.rst \
+  build/lp/guard_band.rst:doc/generated/guard_band.rst
 
 .PHONY: doc-tables
 

@@ -148,6 +148,16 @@ power-table: power-idle
 	  --ratio-max $(IDLE_RATIO_MAX) $(power_results) --out $(POWER_DIR)/power_table.rst
 	cat $(POWER_DIR)/power_table.rst
 
+# The same windows from a second seed, which draws other start values for the registers without
+# reset and other SRAM contents, in a folder of its own
+POWER_SECOND_SEED := 2
+
+.PHONY: power-table-second-seed
+
+power-table-second-seed:
+	$(MAKE) power-table POWER_SEED=$(POWER_SECOND_SEED) POWER_DIR=$(POWER_DIR)/seed_$(POWER_SECOND_SEED) \
+	  POWER_REVISION="$(POWER_REVISION), seed $(POWER_SECOND_SEED)"
+
 # The check must reject an activity dump that names too few nets, views of another corner than the
 # run's, an idle power above the limit at one corner only, whichever is named first, results of
 # another corner than claimed, a gate-level run whose window opens elsewhere, and an SRAM without

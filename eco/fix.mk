@@ -178,7 +178,8 @@ frozen-bad:
 # Sign-off of one revision, and the project's own checks on its layout
 # $(1) revision
 define fix_signoff
-$(1)_SCRIPTS := scan-shift reset-x-netlist $(1)-equivalence power-table slvt outline clock-table-compare
+$(1)_SCRIPTS := scan-shift reset-x-netlist $(1)-equivalence power-table power-table-second-seed slvt outline \
+  clock-table-compare
 $(1)_SCRIPT_FILES := SCAN_NETLIST=$$($(1)_PNR_DIR)/6_final.v SCAN_CHAINS=$$($(1)_PNR_DIR)/scan_chains.txt \
   SCAN_SHIFT_DIR=$$($(1)_DIR)/scan_shift RESET_X_NETLIST=$$($(1)_PNR_DIR)/6_final.v RESET_X_DIR=$$($(1)_DIR)/reset_x \
   POWER_NETLIST=$$($(1)_PNR_DIR)/6_final.v POWER_DEF=$$($(1)_PNR_DIR)/6_final.def \

@@ -129,6 +129,18 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set hold_margin 20
 set setup_margin 0
 
+# Leakage recovery
+# Setup slack kept at SS at every endpoint, in ps (Specification, Leakage recovery)
+set recover_guard 25
+# Swapped flops load the frozen tree a little differently, so hold may settle this much below the
+# repair margin
+set recover_hold_drift 1.0
+# An endpoint already under the guard band keeps its 1.1 slack, less this drift from loads that
+# no path of its own shows
+set recover_setup_drift 0.5
+# Slack windows of the bulk passes, in ps
+set recover_windows {400 250 160 110 80 60 45 35}
+
 # Routing
 set global_route_adjustment 0.15
 # Global routing capacity taken out along each copy buffer pin edge

@@ -16,7 +16,7 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(VIEW_MANIFEST)
 
 # Every revision, each from its own final layout, which must have been built: the two of release
-# 1.0 and the two of release 1.1
+# 1.0, the two of release 1.1 and the two of release 1.2
 VIEW_REVISION ?= base
 ECO_VIEWS_DIR := build/eco/views
 
@@ -25,7 +25,7 @@ ECO_VIEWS_DIR := build/eco/views
 views-all:
 	$(MAKE) views
 	$(MAKE) views PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=final
-	$(foreach revision,$(FIX_REVISIONS),\
+	$(foreach revision,$(FIX_REVISIONS) $(LP_REVISIONS),\
 	  $(MAKE) views PNR_DIR=$($(revision)_PNR_DIR) VIEWS_DIR=$($(revision)_VIEWS_DIR) \
 	    VIEW_REVISION=$($(revision)_VIEW_REVISION) &&) true
 
