@@ -144,7 +144,7 @@ power-idle: $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window)_unknown.txt
 POWER_REVISION ?= base
 
 power-table: power-idle
-	python3 checks/power_idle.py table --revision "$(POWER_REVISION)" --limits $(POWER_LIMITS) \
+	python3 checks/power_idle.py table --revision "$(POWER_REVISION)" --seed $(POWER_SEED) --limits $(POWER_LIMITS) \
 	  --ratio-max $(IDLE_RATIO_MAX) $(power_results) --out $(POWER_DIR)/power_table.rst
 	cat $(POWER_DIR)/power_table.rst
 
@@ -155,8 +155,7 @@ POWER_SECOND_SEED := 2
 .PHONY: power-table-second-seed
 
 power-table-second-seed:
-	$(MAKE) power-table POWER_SEED=$(POWER_SECOND_SEED) POWER_DIR=$(POWER_DIR)/seed_$(POWER_SECOND_SEED) \
-	  POWER_REVISION="$(POWER_REVISION), seed $(POWER_SECOND_SEED)"
+	$(MAKE) power-table POWER_SEED=$(POWER_SECOND_SEED) POWER_DIR=$(POWER_DIR)/seed_$(POWER_SECOND_SEED)
 
 # The check must reject an activity dump that names too few nets, views of another corner than the
 # run's, an idle power above the limit at one corner only, whichever is named first, results of
