@@ -83,6 +83,35 @@ dte_eco_fix,setup_slack_ns,0.041968
 dte_eco_fix,synth_cells,60991
 dte_eco_fix,timed_endpoints,53953
 dte_eco_fix,wire_length_um,641459
+dte_eco_lp,bench_copy_rate_pct,100
+dte_eco_lp,bench_cycles,47228
+dte_eco_lp,bench_final_copy_rate_pct,96.94
+dte_eco_lp,bench_final_restart_copy_rate_pct,96.18
+dte_eco_lp,bench_final_restart_interval_cycles,2048
+dte_eco_lp,bench_final_restart_net_rate_pct,85.78
+dte_eco_lp,bench_idle_end_ns,2027.6
+dte_eco_lp,bench_idle_start_ns,27.8
+dte_eco_lp,bench_load_end_ns,26026.3
+dte_eco_lp,bench_load_start_ns,3806.3
+dte_eco_lp,bench_log_rate_pct,100
+dte_eco_lp,bench_one_bank_log_rate_pct,98.6
+dte_eco_lp,bench_out_of_range_miscount,0
+dte_eco_lp,bench_pass0_copy_rate_pct,100
+dte_eco_lp,bench_stride_log_rate_pct,100
+dte_eco_lp,cell_area_um2,9293.53
+dte_eco_lp,core_area_um2,51960.2
+dte_eco_lp,die_area_um2,53987.4
+dte_eco_lp,excepted_endpoints,19374
+dte_eco_lp,exceptions,9
+dte_eco_lp,hold_slack_ns,0.011431
+dte_eco_lp,max_delays_ns,1
+dte_eco_lp,period_ns,1.111
+dte_eco_lp,power_mw,156.838
+dte_eco_lp,recovery_cells_added_removed_or_moved,0
+dte_eco_lp,setup_slack_ns,0.030144
+dte_eco_lp,synth_cells,60991
+dte_eco_lp,timed_endpoints,53953
+dte_eco_lp,wire_length_um,641459
 dte_fix,bench_copy_rate_pct,100
 dte_fix,bench_cycles,47228
 dte_fix,bench_final_copy_rate_pct,100
@@ -112,3 +141,32 @@ dte_fix,setup_slack_ns,0.046294
 dte_fix,synth_cells,60847
 dte_fix,timed_endpoints,53948
 dte_fix,wire_length_um,635912
+dte_lp,bench_copy_rate_pct,100
+dte_lp,bench_cycles,47228
+dte_lp,bench_final_copy_rate_pct,100
+dte_lp,bench_final_restart_copy_rate_pct,99.42
+dte_lp,bench_final_restart_interval_cycles,2048
+dte_lp,bench_final_restart_net_rate_pct,99.42
+dte_lp,bench_idle_end_ns,2027.6
+dte_lp,bench_idle_start_ns,27.8
+dte_lp,bench_load_end_ns,26026.3
+dte_lp,bench_load_start_ns,3806.3
+dte_lp,bench_log_rate_pct,100
+dte_lp,bench_one_bank_log_rate_pct,98.6
+dte_lp,bench_out_of_range_miscount,0
+dte_lp,bench_pass0_copy_rate_pct,100
+dte_lp,bench_stride_log_rate_pct,100
+dte_lp,cell_area_um2,9282.24
+dte_lp,core_area_um2,51960.2
+dte_lp,die_area_um2,53987.4
+dte_lp,excepted_endpoints,19372
+dte_lp,exceptions,9
+dte_lp,hold_slack_ns,0.011501
+dte_lp,max_delays_ns,1
+dte_lp,period_ns,1.111
+dte_lp,power_mw,156.81
+dte_lp,recovery_cells_added_removed_or_moved,0
+dte_lp,setup_slack_ns,0.030144
+dte_lp,synth_cells,60847
+dte_lp,timed_endpoints,53948
+dte_lp,wire_length_um,635912
