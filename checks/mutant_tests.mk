@@ -25,7 +25,9 @@ mutant_eco_fix_SRC := $(eco_fix_SRC)
 mutant_eco_fix_RTL = $(eco_fix_RTL_FILES)
 mutant_eco_fix_BENCH = $(eco_fix_BENCH_FILES)
 
-# Tests: top, files of the design's bench that it takes, its own files, plusargs, revisions, mutants
+# Tests: top, files of the design's bench that it takes, its own files, plusargs, revisions, mutants,
+# and mutants that no port can show (UNSEEN). An unseen mutant's run must pass with the port trace of
+# the unmutated run, which the bench prints.
 gate_TOP := dte_gate_tb
 gate_TAKES := dte_ref_pkg.sv dte_tb.sv
 gate_FILES := tests/bench/dte_gate_tb.sv
@@ -47,13 +49,23 @@ claim_PLUSARGS := +case=claim_order
 claim_REVISIONS := dte eco fix eco_fix
 claim_MUTANTS := mutant_claim_open_request_stuck1
 
-MUTANT_TESTS := gate queue claim
+# The claim-queue wait mutant moves only the cycle in which the next page is offered, and that always
+# falls inside the copy of the page before
+countdown_TOP := dte_directed_tb
+countdown_TAKES := dte_ref_pkg.sv
+countdown_FILES := tests/bench/dte_directed_tb.sv
+countdown_PLUSARGS := +case=claim_countdown
+countdown_REVISIONS := dte eco fix eco_fix
+countdown_MUTANTS :=
+countdown_UNSEEN := mutant_claim_queue_wait_bit2
 
-# $(1) revision, $(2) test, $(3) mutant patch files, $(4) result folder
+MUTANT_TESTS := gate queue claim countdown
+
+# $(1) revision, $(2) test, $(3) mutant patch files, $(4) result folder, $(5) unseen mutant patch files
 define mutant_test_runs
 	mkdir -p $(4)
 	status=0; \
-	for patch_file in control $(3); do \
+	for patch_file in control $(3) $(5); do \
 	  name=$$(basename $$patch_file .patch); name=$${name%.diff}; \
 	  label="$(1) $(2) $$name"; \
 	  work=$(4)/$(1)_$(2)_$$name; \
@@ -74,12 +86,24 @@ define mutant_test_runs
 	  $(call bench_simulate,$$work/files.f,$($(2)_TOP),$($(2)_PLUSARGS),$$work/run.log,$(MUTANT_TESTS_DIR)/sim_cache); \
 	  code=$$(cat $$work/run.log.status); \
 	  result=$$(grep -E '^BENCH (PASS|FAIL)' $$work/run.log | tail -1); \
+	  trace=$$(grep -m1 '^port trace' $$work/run.log); \
 	  if [ $$patch_file = control ]; then \
 	    if [ "$$code" = 0 ] && [ "$$result" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$work/run.log; then \
 	      echo "control   $(1) $(2) passes, as it must"; \
+	      control_trace=$$trace; \
 	    else \
 	      echo "ERROR control $(1) $(2): the unmutated run does not pass (exit $$code), so no mutant can be judged"; \
 	      tail -5 $$work/run.log; exit 1; \
+	    fi; \
+	  elif case " $(5) " in *" $$patch_file "*) true;; *) false;; esac; then \
+	    if [ "$$code" != 0 ] || [ "$$result" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$work/run.log; then \
+	      echo "ERROR $$label: the bench fails on a mutant that no port was to show (exit $$code)"; \
+	      tail -5 $$work/run.log; status=1; \
+	    elif [ -z "$$trace" ] || [ "$$trace" != "$$control_trace" ]; then \
+	      echo "ERROR $$label: the port trace differs from the unmutated run's, so a port shows the mutant"; \
+	      status=1; \
+	    else \
+	      echo "unseen    $$label: passes with the unmutated run's $$trace"; \
 	    fi; \
 	  elif [ "$$code" = 124 ]; then \
 	    echo "caught    $$label (the run hangs until the time limit)"; \
@@ -96,12 +120,13 @@ define mutant_test_runs
 endef
 
 # One target for each test and revision. The unmutated run must pass before any mutant is judged,
-# and a mutant run must end in BENCH FAIL or hang; one that passes or does not build fails it.
+# and a mutant run must end in BENCH FAIL or hang; one that passes or does not build fails it. An
+# unseen mutant's run must pass and print the unmutated run's port trace.
 # $(1) test, $(2) revision
 define mutant_test_target
 .PHONY: mutant-test-$(1)-$(2)
 mutant-test-$(1)-$(2):
-	$$(call mutant_test_runs,$(2),$(1),$$(addprefix tests/cases/,$$(addsuffix .patch,$$($(1)_MUTANTS))),$$(MUTANT_TESTS_DIR)/runs)
+	$$(call mutant_test_runs,$(2),$(1),$$(addprefix tests/cases/,$$(addsuffix .patch,$$($(1)_MUTANTS))),$$(MUTANT_TESTS_DIR)/runs,$$(addprefix tests/cases/,$$(addsuffix .patch,$$($(1)_UNSEEN))))
 endef
 
 $(foreach test,$(MUTANT_TESTS),$(foreach revision,$($(test)_REVISIONS),$(eval $(call mutant_test_target,$(test),$(revision)))))
@@ -116,7 +141,7 @@ mutant-tests:
 	for target in $(MUTANT_TEST_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	[ $$status = 0 ] && echo "mutant-tests: every mutant caught by its test on every revision named"; \
+	[ $$status = 0 ] && echo "mutant-tests: every mutant caught by its test on every revision named, and every unseen one shows nothing at the ports"; \
 	exit $$status
 
 # A mutant that changes only a comment must survive, and the check must then fail.

@@ -121,6 +121,10 @@ module dte_directed_tb;
   longint write_cycle [int];
   longint copy_cycle [int][$];
   int copy_order [$];
+  int recall_page [$];
+  longint recall_first [$];
+  longint recall_last [$];
+  bit [63:0] port_trace = 64'hcbf29ce484222325;
 
   function automatic void fail(string message);
     errors++;
@@ -138,6 +142,9 @@ module dte_directed_tb;
     cycle <= cycle + 1;
 
   task automatic agents();
+    if (core_rst_n && cxl_rst_n)
+      trace_ports();
+
     // command port
     if (command_presenting && cmd_ready === 1'b1) begin
       $display("cycle %0d: command %016h accepted", cycle, cmd_data);
@@ -162,6 +169,7 @@ module dte_directed_tb;
     if (bi_req_valid === 1'b1) begin
       response_tag.push_back(int'(bi_req_tag));
       response_due.push_back(cycle + RECALL_CYCLES);
+      recall_line(bi_req_addr);
     end
     if (bi_rsp_valid && bi_rsp_ready === 1'b1)
       bi_rsp_valid = 1'b0;
@@ -211,6 +219,29 @@ module dte_directed_tb;
     copy_order.push_back(page);
   endfunction
 
+  // Every output in every cycle out of reset, folded into one word, so that two runs can be compared
+  // at the ports
+  function automatic void trace_ports();
+    bit [767:0] outputs;
+    outputs = {cs_data, cs_valid, cmd_ready, dev_wr_hold, bi_req_valid, bi_req_addr, bi_req_tag, bi_rsp_ready,
+               m_axi_arvalid, m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_rready,
+               scan_out};
+    for (int chunk = 0; chunk < 12; chunk++)
+      port_trace = (port_trace ^ outputs[64 * chunk +: 64]) * 64'h100000001b3;
+  endfunction
+
+  // First and last line recall of each page copy
+  function automatic void recall_line(bit [28:0] line);
+    if (line[9:0] == 0) begin
+      recall_page.push_back(int'(line[28:10]));
+      recall_first.push_back(cycle);
+      recall_last.push_back(-1);
+    end else if (line[9:0] == 10'(LINES_PER_PAGE - 1) && recall_page.size() > 0
+                 && recall_page[$] == int'(line[28:10])) begin
+      recall_last[$] = cycle;
+    end
+  endfunction
+
   // Scenario helpers, just after the falling edge
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);
@@ -240,6 +271,7 @@ module dte_directed_tb;
   task automatic finish_run();
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
+    $display("port trace %016h", port_trace);
     $display("summary: case %s, %0d markers, %0d pages written, %0d errors", case_name, markers,
              write_cycle.num(), errors);
     if (errors > 0) begin
@@ -345,6 +377,63 @@ module dte_directed_tb;
       fail($sformatf("claim order: pages copied as%s, expected%s (banks 4, 3, 6)", seen, expected));
   endtask
 
+  // Claims of one word, two or three in each scan pass. Device writes to a bit below the scan bit
+  // put a set between the first two claim reads, so the second page is still counting down in queue
+  // slot 1 when the idle sequencer takes the first, and it carries the rest of its countdown into
+  // slot 0. The writes come one cycle later in each pass, so that the carried count takes several
+  // values, with bit 2 both clear and set. Whatever it is, it runs out during the first page's copy
+  // of 1,024 lines: each later copy of the pass must start in the cycle after the last line of the
+  // page before, in bit order, and every write must be copied after it. No port shows the carried
+  // count, and checks/mutant_tests.mk compares the port trace of a run with its bit 2 inverted.
+  task automatic case_claim_countdown();
+    int word;
+    int first_page;
+    int passes;
+    int pass_start;
+    word = page_of_bank(5, 9, 0) >> 7;
+    first_page = word * 128;
+    command(OP_REGION, first_page, first_page + 3);
+    command(OP_ARM);
+    wait_markers(1);
+
+    passes = 8;
+    for (int pass = 0; pass < passes; pass++) begin
+      device_queue.push_back({1'b1, 19'(first_page + 1), 10'(pass)});
+      device_queue.push_back({1'b1, 19'(first_page + 2), 10'(pass)});
+      wait_cycles(100);
+      pass_start = recall_page.size();
+      command(OP_EPOCH_CLOSE);
+      wait_cycles(14 + pass);
+      device_queue.push_back({1'b1, 19'(first_page), 10'(pass)});
+      device_queue.push_back('0);
+      device_queue.push_back({1'b1, 19'(first_page), 10'(pass + 100)});
+      wait_markers(pass + 2);
+
+      // copies of the pass
+      for (int i = pass_start; i < recall_page.size(); i++) begin
+        $display("claim countdown: pass %0d, page %0d recalled from cycle %0d to %0d", pass + 1,
+                 recall_page[i], recall_first[i], recall_last[i]);
+        if (recall_last[i] < 0)
+          fail($sformatf("claim countdown: the last line of page %0d was not recalled", recall_page[i]));
+        if (i == pass_start)
+          continue;
+        if (recall_page[i] <= recall_page[i - 1])
+          fail($sformatf("claim countdown: page %0d copied after page %0d of the same word", recall_page[i],
+                         recall_page[i - 1]));
+        if (recall_first[i] != recall_last[i - 1] + 1)
+          fail($sformatf("claim countdown: page %0d starts %0d cycles after the last line of page %0d",
+                         recall_page[i], recall_first[i] - recall_last[i - 1], recall_page[i - 1]));
+      end
+      if (recall_page.size() - pass_start < 2)
+        fail($sformatf("claim countdown: pass %0d copies %0d pages, two or more expected", pass + 1,
+                       recall_page.size() - pass_start));
+    end
+
+    command(OP_EPOCH_CLOSE);
+    wait_markers(passes + 2);
+    check_copies_after_writes();
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.111;
@@ -373,6 +462,7 @@ module dte_directed_tb;
     case (case_name)
       "queue_merge": case_queue_merge();
       "claim_order": case_claim_order();
+      "claim_countdown": case_claim_countdown();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     finish_run();
