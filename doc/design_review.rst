@@ -259,3 +259,103 @@ into release 1.1, whose fix is an ECO on each routed 1.0 database.
        nets left unknown in each window and fails above 2%.
      - Run W1: 0 of 78,077 nets unknown in every window of the base. ``make power-idle-bad`` fails on
        a case with 6.4% unknown.
+
+Release 1.2 hazards
+-------------------
+
+Release 1.2 changes cell masters on both routed 1.1 databases to recover leakage (Specification,
+Release 1.2). The recovery's hazards are listed with the LP prefix, and the tests written for the
+mutants that survived the 1.0 and 1.1 benches with the MT prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LP-1
+     - serious
+     - A synchronizer flop moved to a higher threshold voltage resolves metastability more slowly,
+       so the MTBF of every crossing that it serves falls, while timing still passes.
+     - Both flops of every ``dte_sync`` (``meta_q`` and ``q``, 34 flops) are a kept class, with the
+       clock tree and its gates.
+     - ``make lp-recovery-check`` fails on any swap of a kept class and shows the class unchanged in
+       leakage; ``make recovery-check-bad`` (in CI) shows it fail on a swapped clock cell. Runs L1
+       and S13: 0 synchronizer and 0 clock cells resized.
+   * - LP-2
+     - serious
+     - Swaps by slack leave many endpoints just above the band that the flow keeps. Where sign-off
+       reads a path worse than the flow does, a whole wall of such paths fails at once.
+     - The band is derived endpoint by endpoint from the flow's and sign-off's timing of the 1.1
+       layouts (25 ps, the largest excess rounded up), and the recovery check counts the endpoints
+       under 10 ps, under the band and within 10 ps above it.
+     - ``make guard-band`` in make signoff (fails if the setting is under the derived band),
+       ``make guard-band-bad`` in CI. Sign-off slack of both 1.2 revisions at SS (runs L1, S13).
+   * - LP-3
+     - moderate
+     - A flop's clock pin capacitance differs by flavour, so swapped flops move the arrivals of
+       their leaf although no cell of the tree changes, which can cost hold or skew.
+     - Hold is judged at FF in its own session after the swaps; a failing path whose own cells
+       were not swapped steps back the swapped flops on its launch and capture leaves. The clock
+       table of each 1.2 revision must match its 1.1 tree within 3 ps.
+     - ``make clock-table-compare`` on both 1.2 layouts (largest move at SS and FF 0.0 ps in
+       ``dte_lp`` and 0.1 ps in ``dte_eco_lp``, runs L1 and S13), hold at FF in sign-off.
+   * - LP-4
+     - serious
+     - The port registers and the buffers beside them carry the interface budgets, which follow the
+       tree's mean arrival. A slower port register or buffer takes from a budget that the parent
+       has already been given.
+     - Port paths are endpoints like any other, with the same floors, and the guard band's largest
+       excess lies on a port path, so it sets the band. Sign-off judges every port budget at the
+       locked limits.
+     - Sign-off ``slack`` on both 1.2 revisions (runs L1, S13).
+   * - LP-5
+     - moderate
+     - The fill beside a swapped cell keeps its 1.1 implant, so a swapped cell can stand between
+       fill of its old flavour and form a narrow implant region.
+     - The DRC deck on the GDS judges the implant rules. Fill would be redone around swapped cells
+       only for a class of error that a stock block does not have.
+     - Sign-off ``drc`` on the GDS of both 1.2 revisions (runs L1, S13).
+   * - MT-1
+     - moderate
+     - The log gate's enable stuck on survives the 1.1 bench: while disarmed the device port
+       register takes no write, so the extra edges reach no port. Only power changes.
+     - ``dte_gate_tb`` wraps the design's bench and binds a watch into each root clock gate cell,
+       which fails when a gate passes an edge more than 8 cycles into a disarmed stretch.
+     - ``make mutant-tests`` (in CI): caught on ``dte_fix`` and ``dte_eco_fix``. An extra bench of
+       the 1.2 configurations, so the command's draw counts it, except in a release run, which
+       counts the design's own bench alone (28 of 30 and 18 of 20 in run S14). It runs on the RTL and the mutant
+       check's netlist, not on the routed netlists, whose gates are other cells.
+   * - MT-2
+     - moderate
+     - ``host_enable`` stuck at 1 survives the 1.1 bench for the same reason on the host port.
+     - The same gate watch, on the host gate.
+     - As MT-1.
+   * - MT-3
+     - moderate
+     - The address match of one bank entry stuck at 1 puts a set into the word being read, but only
+       when sets to two words of one bank are queued during a read of a third.
+     - ``dte_directed_tb +case=queue_merge`` queues such sets during a scan read of the same bank
+       and checks every copied page against the region.
+     - ``make mutant-tests`` (in CI): caught on all four 1.0 and 1.1 revisions.
+   * - MT-4
+     - minor
+     - The claim grant counting the bank being taken delays the next take by a cycle. No request
+       moves, since the page waits behind a copy of at least 1,024 cycles, but the claim order
+       changes, which the Interface leaves free.
+     - ``dte_directed_tb +case=claim_order`` holds the arbiter's own order for a set of finds one
+       and two cycles apart.
+     - ``make mutant-tests`` (in CI): caught on all four 1.0 and 1.1 revisions. The case pins the
+       arbiter's cycle order, so a new arbiter that keeps the interface may need a new expected
+       order.
+   * - MT-5
+     - minor
+     - Bit 2 of the claim queue's wait count inverted on its move into slot 0 survives the draw of
+       the ``dte_eco`` revisions; the command's proof of equivalence is undecided.
+     - A written argument (Specification, Verification): the count ends long before the sequencer
+       can take the next page, so no port can differ.
+     - ``make mutant-tests`` (in CI): the ``claim_countdown`` case passes with the unmutated run's
+       trace of every output on all four 1.0 and 1.1 revisions.

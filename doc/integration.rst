@@ -52,10 +52,28 @@ so all four revisions are interchangeable in the parent's floorplan.
      - 1.1
      - ``build/eco_fix/pnr/6_final.odb``
      - ``views/final_fix/``, or ``build/eco_fix/views``
+   * - ``dte_lp``
+     - 1.2
+     - ``build/lp/pnr/6_final.odb``
+     - ``views/lp/``, or ``build/lp/views``
+   * - ``dte_eco_lp``
+     - 1.2
+     - ``build/eco_lp/pnr/6_final.odb``
+     - ``views/final_lp/``, or ``build/eco_lp/views``
 
-Take a 1.1 revision in place of its 1.0 revision: ``dte_fix`` for the base, ``dte_eco_fix`` for the
-final revision. ``make signoff`` builds all four databases; ``make fix-final`` and
-``make eco_fix-final`` build a 1.1 database alone, on a 1.0 database that must have been built.
+Release 1.2 adds one revision beside each 1.1 revision, with the same function and about two thirds
+less standard-cell leakage (Specification, Release 1.2). Only cell flavours change: the netlist's
+connections, placement, wiring, clock tree, pins and outline are those of 1.1.
+
+Take a 1.2 revision: ``dte_lp`` in place of ``dte_fix`` and the base, ``dte_eco_lp`` in place of
+``dte_eco_fix`` and the final revision. The interface budgets are the same and hold at the
+specification's port loads, but the timing models differ from 1.1 wherever a path runs through a
+recovered cell. Most port buffers are now RVT, so an output's delay and transition grow faster with
+load than in 1.1 (by up to about 200 ps at the largest load of the tables), and the shift paths,
+which had the most slack, are the slowest. Read the 1.2 views, not the 1.1 ones. ``make signoff`` builds all
+six databases; ``make fix-final`` and ``make eco_fix-final`` build a 1.1 database alone, on a 1.0
+database that must have been built, and ``make lp-final`` and ``make eco_lp-final`` build a 1.2
+database on its 1.1 database.
 
 Clocks
 ------
@@ -222,7 +240,8 @@ completed migration with both observe ports writing at the full-load rate; the i
 on the second. The SRAMs appear twice: their Liberty views give about 70.5 mW at full load, and the
 specification adds an estimated load of 3 mW for each bitmap SRAM and 4 mW for each copy buffer
 (68 mW in all). Both are estimates, since the views are placeholders with typical-only figures.
-Standard-cell figures in mW, run S10; the 1.1 revisions equal their 1.0 revisions to 0.001 mW.
+Standard-cell figures in mW, run S10 for releases 1.0 and 1.1 (the 1.1 revisions equal their 1.0
+revisions to 0.001 mW) and runs L1 and S13 (equal) for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +268,20 @@ Standard-cell figures in mW, run S10; the 1.1 revisions equal their 1.0 revision
      - 1.212
      - 0.678
      - 1.194
+   * - ``dte_lp``
+     - 17.954
+     - 14.383
+     - 0.621
+     - 0.715
+     - 0.602
+     - 0.701
+   * - ``dte_eco_lp``
+     - 17.985
+     - 14.411
+     - 0.622
+     - 0.720
+     - 0.603
+     - 0.705
    * - SRAMs, Liberty (estimate)
      - 70.456
      - 70.456
@@ -265,8 +298,42 @@ Standard-cell figures in mW, run S10; the 1.1 revisions equal their 1.0 revision
      - 68.000
 
 The disarmed standard-cell power under traffic is 8.10% of full load at SS and 3.85 to 3.86% at TT in
-all four revisions (quiet: 7.98 to 7.99% and 3.75%), and no net stays unknown for more than half of
-any window. The tables by group are in ``doc/generated`` (``power_base.rst`` and the others,
+the four 1.0 and 1.1 revisions (quiet: 7.98 to 7.99% and 3.75%), and 4.97 to 4.99% at SS and 3.46% at
+TT in the 1.2 revisions (quiet: 4.88 to 4.89% and 3.35%). No net stays unknown for more than half of
+any window. A second seed, which draws other register start values and SRAM contents, gives the
+same ratios to 0.01 point on the 1.1 and 1.2 layouts (``power_*_seed_2.rst``).
+
+Standard-cell leakage, summed by the layout tool's timing engine over the routed netlist with the
+kit's Liberty of each corner (``make lp-leakage``, runs L1 and S13, equal), is where release 1.2
+differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Revision
+     - Leakage SS (uW)
+     - Leakage TT (uW)
+     - Against 1.1
+   * - ``dte_fix`` (and base)
+     - 484.24
+     - 67.34
+     -
+   * - ``dte_eco_fix`` (and final)
+     - 485.01
+     - 67.46
+     -
+   * - ``dte_lp``
+     - 165.49
+     - 16.38
+     - 65.8% less at SS
+   * - ``dte_eco_lp``
+     - 168.43
+     - 16.84
+     - 65.3% less at SS
+
+The SRAMs' own leakage, about 2.6 mW in their views, is not part of these figures and does not
+change. The tables by group are in ``doc/generated`` (``power_base.rst`` and the others,
 written by ``make doc-tables``). Release 1.0 gave 7.8% at SS and 3.7% at TT from the quiet window
 alone, with four-state activity (run S7). The sign-off command's own power figure covers the same
 full-load window at TT, cells and SRAMs together, and gives the figure that its IR-drop check uses.
@@ -379,3 +446,7 @@ are written by their sign-off targets (``make fix-signoff``, ``make eco_fix-sign
 ``make signoff``) into ``build/fix/views`` and ``build/eco_fix/views``, and committed in
 ``views/fix/`` and ``views/final_fix/``. The two abstracts are
 equal, and the timing models differ by a few picoseconds where the ECO changed or rerouted nets.
+The 1.2 revisions' views are written by ``make lp-signoff`` and ``make eco_lp-signoff`` into
+``build/lp/views`` and ``build/eco_lp/views``, and committed in ``views/lp/`` and ``views/final_lp/``.
+Their abstracts equal the 1.1 ones, since only implant layers change, and their timing models are
+their own (see `Choosing a revision`_).

@@ -1013,6 +1013,201 @@ tree, the scan chains, placement, pins and outline stay as in 1.0, which each co
 ``[frozen]`` table checks against its 1.0 database. The patch and the except lists are written by
 ``eco/netlist_patch.py`` and ``eco/frozen.py`` from the databases (run F1).
 
+Release 1.2: leakage recovery
+-----------------------------
+
+While the engine is disarmed, most of its standard-cell power is leakage: at SS the traffic
+window's 1.21 mW of cells is 61% leakage (run W1), and the engine idles on all eight stacks of an
+accelerator. Setup at SS closes with +46.3 ps (``dte_fix``) and +42.0 ps (``dte_eco_fix``) in
+sign-off, and most endpoints have far more. Release 1.2 takes back the leakage that timing does not
+need, with no change of function, as one more ECO on each routed 1.1 database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Revision
+     - 1.1 database
+     - What changes
+   * - ``dte_lp``
+     - ``dte_fix`` (``build/fix/pnr``)
+     - cell masters only, each to a higher threshold voltage flavour
+   * - ``dte_eco_lp``
+     - ``dte_eco_fix`` (``build/eco_fix/pnr``)
+     - the same
+
+The three flavours of an ASAP7 cell share their outline, pins and obstructions on every routing
+layer, and differ only in the implant layers. A swap therefore needs no placement and no routing,
+and the netlist keeps every instance and net. At SS and 100 C an SLVT INVx1 leaks 38.8 nW, an LVT
+one 6.2 nW and an RVT one 1.0 nW (kit Liberty), so a swap from SLVT to RVT takes back about 97% of a
+cell's leakage, and one from LVT about 84%.
+
+Where the leakage is
+~~~~~~~~~~~~~~~~~~~~
+
+``make lp-leakage`` (``checks/leakage.tcl``) sorts every cell of a routed layout into a class and
+sums its leakage at SS (0.63 V, 100 C) and TT, with the worst setup slack at SS of the class's
+cells. On the 1.1 layout of ``dte_fix`` (``dte_eco_fix`` is within 0.3% in every row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 14 12 14 12
+
+   * - Class
+     - Cells
+     - SLVT / LVT / RVT
+     - SS (uW)
+     - TT (uW)
+     - Worst setup at SS (ps)
+     - Cells under 50 ps
+   * - clock tree and clock gates
+     - 357
+     - 3 / 354 / 0
+     - 14.55
+     - 1.53
+     - 40.3
+     - 6
+   * - synchronizer flops
+     - 34
+     - 4 / 7 / 23
+     - 1.88
+     - 0.27
+     - 217.8
+     - 0
+   * - other flops
+     - 9,573
+     - 70 / 109 / 9,394
+     - 52.27
+     - 5.19
+     - 77.5
+     - 0
+   * - inverter behind a flop
+     - 8,589
+     - 134 / 137 / 8,318
+     - 5.95
+     - 0.70
+     - 85.2
+     - 0
+   * - hold buffers
+     - 3,567
+     - 0 / 0 / 3,567
+     - 1.24
+     - 0.09
+     - 69.0
+     - 0
+   * - port buffers
+     - 1,853
+     - 968 / 223 / 662
+     - 122.19
+     - 19.84
+     - 34.4
+     - 27
+   * - other logic
+     - 46,270
+     - 3,204 / 7,287 / 35,779
+     - 286.16
+     - 39.72
+     - 34.4
+     - 53
+   * - total
+     - 70,243
+     - 4,383 / 8,117 / 57,743
+     - 484.24
+     - 67.34
+     - 34.4
+     - 86
+
+The clock tree is the design's clock cells and everything that drives a clock net; the
+synchronizers are both flops of each ``dte_sync`` (``meta_q`` and ``q``); port buffers are the
+buffers on a port's net. SLVT cells are 6% of all cells and leak 65% of the total. Repair chose them
+for paths that were short of time at the stage where it ran, and most now have far more slack than
+they need: only 73 SLVT and LVT cells outside the clock tree lie on a path with less than 50 ps.
+
+Three classes are kept as they are, 16.4 uW (3.4%) at SS. The clock tree and its gates are frozen,
+and their delays set the tree's skew and the port budgets that follow it. The synchronizer flops
+keep their flavour because a slower flop resolves metastability more slowly, so its MTBF would
+fall. The SRAMs are not standard cells. Hold buffers are already all RVT. That leaves 12,132 cells
+below RVT in ``dte_fix`` (12,149 in ``dte_eco_fix``), which hold 79% of the leakage. If all of them
+went to RVT the total would fall by about 75%, so the 40% target can be met with a good part of
+the critical cones left alone.
+
+The plan of the recovery
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovery (``flow/recover.tcl``, ``make lp-final``) runs on the routed 1.1 database with the
+1.1 SPEF, one corner a session as sign-off times. The flow's constraints leave ``scan_en`` free, so
+shift paths are timed together with functional ones.
+
+1. At SS, in slack windows of 400, 250, 160, 110, 80, 60, 45 and 35 ps: every candidate cell whose
+   worst slack is at least the window goes to RVT. These cells give up slack that no endpoint
+   needs, so they come first, the widest window first. After each window the pass settles: every
+   endpoint under its floor steps back the swapped cells on its worst path by one flavour, and
+   where none of that path's own cells was swapped, the swapped loads on its nets and the swapped
+   flops on its launch and capture clock leaves. It repeats until no endpoint is under its floor.
+2. Every cell still below RVT is then tried alone: it is swapped to RVT, the slack it uses is read
+   at its output, and it is swapped back. The cells are taken in order of leakage saved per ps of
+   slack used, each to RVT or else to LVT, and a swap stays only if the cell's paths keep the guard
+   band. The pass settles as in step 1.
+3. In a session at FF, the swaps are made again on the 1.1 database and hold is judged. A swap on a
+   path under its hold floor would step back (none did).
+4. The figures of each corner are taken in a session of their own, the SPEF is extracted again
+   (the wires are those of 1.1), and the GDS is written with the 1.1 fill.
+
+A setup floor is the guard band, or, for an endpoint that was already under the band in the 1.1
+layout, its 1.1 slack less 0.5 ps. A hold floor is the smaller of the 20 ps repair margin and the
+endpoint's 1.1 hold slack, less 1 ps, because a swapped flop loads the frozen tree's leaf a little
+differently and moves arrivals by a fraction of a ps. Slew and capacitance limits step back the
+swapped drivers of a net that breaks one. ``make lp-recovery-check`` checks the result: no cell of
+a kept class swapped, every swap to a higher flavour of the same cell, every endpoint at or above
+its floor, and leakage at SS at least 40% under the 1.1 figure.
+
+Setup guard band
+~~~~~~~~~~~~~~~~
+
+The flow's timing and the sign-off command's differ, so the recovery keeps a band of setup slack
+at SS that covers the largest amount by which the flow reads an endpoint better than sign-off
+does. ``make guard-band`` compares them endpoint by endpoint on the 1.1 layouts of the same make
+signoff run, taking sign-off's worse slack of its two modes, since the flow times both at once:
+
+.. include:: generated/guard_band.rst
+
+The largest excess is on the device port's input path, whose budget sign-off counts from its own
+mean clock arrival. The band is the larger of 10 ps and that excess rounded up, 25 ps
+(``recover_guard`` in ``flow/settings.tcl``), and ``make guard-band`` fails if the setting is
+smaller than the band that the run derives. Elsewhere the flow reads worse than sign-off, by up to
+730 ps where the free ``scan_en`` joins paths that sign-off splits between its two modes.
+
+The risk of this step is a wall of paths just above the band. The recovery's tables give the
+endpoints under 10 ps, under the band, and within 10 ps above it, before and after.
+
+Implant at swapped cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill beside a swapped cell keeps the implant it had in 1.1, which the base flow chose to match
+its neighbours at the time. A swapped cell can therefore sit beside fill of its old flavour. The
+DRC deck on the GDS judges the implant rules; the recovery redoes no fill unless it shows a class
+of error that a stock block does not have.
+
+Results
+~~~~~~~
+
+``make lp-recovery-check`` writes the table of each revision (run S13):
+
+.. include:: generated/leakage_lp.rst
+
+.. include:: generated/leakage_eco_lp.rst
+
+Most of what is left lies in cells the recovery may not take or did not need to: the RVT cells
+already there (86 uW at SS, mostly flops and the inverters behind them), the kept classes (16.4 uW),
+and about 700 SLVT and 1,700 LVT cells of logic on the paths that now sit at the band. Flops lose
+less than logic, because 98% of them were RVT from synthesis.
+
+Sign-off reads setup at SS of +30.1 ps in both 1.2 revisions, 5 ps above the flow's band, and hold
+of +11.5 and +11.4 ps at FF, as in 1.1. No endpoint lies within 10 ps of zero in sign-off, and 35
+lie within 35 ps, against none in 1.1: the wall is there, and sign-off reads it above the flow.
+The disarmed-idle ratio under traffic falls from 8.10% to 4.97% (``dte_lp``) and 4.99%
+(``dte_eco_lp``) at SS. Figures of every mode and corner are in the run records (runs L1 and S13).
+
 Verification
 ------------
 
@@ -1051,13 +1246,20 @@ mutants that first survived, and each was seen to fail on its mutant.
      - ``dev_wr_hold`` rises in cycle 8 of a burst instead of 9
      - ``stride``: bursts on both cycle parities
    * - Claim grant counts the bank being taken
-     - The next claim take is one cycle later while the queue is empty, and the page still waits
-       behind the current page's copy, so no port changes in any run; claim order is free
-     - none
+     - The next claim take is one cycle later while the queue is empty. The page still waits behind
+       the current page's copy, so no request moves, but a bank after the taken one in the round
+       robin can be served first, which changes the order of claims. The Interface leaves that
+       order free, and the design's bench accepts any.
+     - ``claim_order`` in ``tests/bench/dte_directed_tb.sv`` (release 1.2): banks 3 and 4 find in one
+       cycle and bank 6 two cycles later, and the pages must stream from banks 4, 3 and 6 in that
+       order; the mutant gives 4, 6, 3. The case holds the arbiter's own cycle order, not an
+       interface rule.
    * - Address match of one bank entry stuck at 1
      - A set goes into the word being read, but only when sets to two words of one bank are queued
-       during a read of a third, which needs a region far longer than a short run can copy
-     - none
+       during a read of a third
+     - ``queue_merge`` in ``tests/bench/dte_directed_tb.sv`` (release 1.2): the scan reads all 256
+       words of a bank, so sets to words of a small region meet scan reads outside it, and the
+       copied pages are checked against the region
 
 On the 1.1 revisions the command's draw (run S10) is caught 28 of 30 and 18 of 20 times in both
 ``dte_fix`` and ``dte_eco_fix``. Besides the two survivors of the table above (in ``dte_eco_fix`` one
@@ -1074,14 +1276,35 @@ the 1.0 benches caught now survive, because the fix made them invisible at the p
    * - Log gate enable stuck on (``u_log_gate``, pin ENA)
      - Nothing: while disarmed the device port register now takes no write, so the log branch's
        extra edges change no state that reaches a port. Only power changes.
-     - none; the ``region`` run caught it in 1.0. A test would have to watch the gated clock, which
-       the bench, run on the netlists too, does not reach.
+     - ``dte_gate_tb`` (release 1.2), which runs the design's bench and binds a watch into each root
+       gate cell: a gate that passes an edge more than 8 cycles into a disarmed stretch fails it
    * - Host gate enable stuck at 1 (``host_enable``)
      - Nothing, for the same reason on the host port register; only power changes
-     - none; the ``region`` run caught it in 1.0
+     - ``dte_gate_tb`` (release 1.2), on the host gate
 
-The idle power check would show either mutant only if it raised the idle ratio above 15%; it has
-not been run on them.
+The two directed cases and the gate watch are extra benches of the 1.2 sign-off configurations, so
+the command's mutant draw counts them there, except in a release run, where only the design's own
+bench binds: the release runs of both 1.2 revisions (run S14) count 28 of 30 and 18 of 20, the same
+survivors as in 1.1. ``make mutant-tests`` (in CI) shows each test fail on
+its mutant on every 1.0 and 1.1 revision where the mutant survived. The gate watch runs on the RTL
+and on the netlist of the mutant check, which keep the clock gate cell of the RTL. It cannot run on
+the routed netlists, whose root gates are other cells, and the sign-off command runs extra benches
+on no netlist. The 1.0 and 1.1 configurations are left as released, so their draws still count the
+survivors.
+
+The draw of the ``dte_eco`` revisions also leaves bit 2 of the claim queue's wait count inverted as
+it moves into slot 0 (``u_claim.queue_wait``). No port can show it. The count is loaded into slot 0
+only on a pop, which hands the sequencer a page of 1,024 line allocations, so ``page_ready`` stays
+low for at least 1,024 cycles, while the loaded count is at most 28 and reaches zero long before.
+``page_valid`` is therefore the same in every cycle in which ``page_ready`` is high, and nothing
+else reads the count; in the final pass a write to the head page reloads the commit count in both
+designs alike, and a pop that empties the queue leaves a count that the next push overwrites. The
+sign-off command's proof stays undecided within its time limit, so the draw counts a survivor. The
+``claim_countdown`` case of ``tests/bench/dte_directed_tb.sv`` moves counts with bit 2 both clear and
+set into slot 0, and ``make mutant-tests`` (in CI) shows the mutant run passing with exactly the
+unmutated run's trace of every output, in every cycle, on all four 1.0 and 1.1 revisions. The same
+bench prints that trace in every case, and a one-cycle change of the countdown on the push path was
+seen to change it.
 
 Besides the sign-off command, the project runs its own short checks on the layout: a scan shift
 simulation through all 16 chains (``checks/scan_shift.py``), a four-state reset run of the RTL and of
@@ -1093,8 +1316,9 @@ command's timing is the block's whole timing.
 These checks have known limits:
 
 - The power table's gate-level run starts its registers without reset and its SRAM contents from
-  one seed. Another seed has not run. The seeded SRAM models also hide the unknowns that the bench
-  models drive on a disabled edge. In release 1.0 the run was four-state, with about 15,500 of
+  a seed. Two seeds have run on the 1.1 and 1.2 layouts (``make power-table-second-seed``), and
+  their idle ratios agree within 0.01 point; the 1.0 layouts ran on one. The seeded SRAM models
+  also hide the unknowns that the bench models drive on a disabled edge. In release 1.0 the run was four-state, with about 15,500 of
   78,000 nets unknown for more than half of the full-load window (36,500 in the idle window). The
   SRAM columns at SS use the typical views, since the SRAMs have no others.
 - Release 1.1: the marker edge case checks counts exactly only in its own rounds; other markers keep
