@@ -7,7 +7,7 @@ FIX_SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 define fix_simulate
 	timeout $(FIX_BENCH_SECONDS) $(SIM) sim -f $(1) --top dte_tb --seed 1 \
 	  --threads $(FIX_SIM_THREADS) --build-threads $(FIX_SIM_THREADS) --cache $(4) \
-	  $(2) +period_ns=1.111 > $(3) 2>&1; echo $$? > $(3).status
+	  $(2) +period_ns=$(or $(FIX_PERIOD_NS),1.111) > $(3) 2>&1; echo $$? > $(3).status
 endef
 
 # Equivalence of a 1.1 routed netlist with its patched RTL, guided by the stages of its synthesis

@@ -25,11 +25,13 @@ SLOW_LIBS += $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 SYN_DIR := build/syn
 SYN_PARAMS ?=
 SYN_LEAK_PRICE ?= 0.04
+# Constraints of synthesis: the functional mode of the grade
+SYN_SDC ?= constraints/dte_func.sdc
 
 define run_synthesis
 	mkdir -p $(1)
 	$(SYNTH) tools/synth.tcl PLATFORM=$(PLATFORM_DIR) OUT=$(1) THREADS=$(TOOL_THREADS) \
-	  "LIBS=$(SLOW_LIBS)" "RTL=$(RTL_FILES)" "PARAMS=$(2)" LEAK_PRICE=$(SYN_LEAK_PRICE) \
+	  "LIBS=$(SLOW_LIBS)" "RTL=$(RTL_FILES)" "PARAMS=$(2)" LEAK_PRICE=$(SYN_LEAK_PRICE) SDC=$(SYN_SDC) \
 	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(1)/synth.log || true
 	cat $(1)/counts.txt
