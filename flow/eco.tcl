@@ -382,6 +382,53 @@ puts "after the first route: $timing"
 # held 10 ps clear of setup, since sign-off's extraction can read a few picoseconds worse; no
 # base path is that close.
 set eco_setup_margin 10
+set base_swaps [dict create]
+if {$eco_base_flavour_swaps} {
+  source [file dirname [info script]]/cell_classes.tcl
+}
+# Base cells on paths that still miss the margin take the next faster flavour, one step a pass,
+# until no path misses or no cell on them can go faster. Only flops, the inverters behind them,
+# port buffers and logic may change; clock, synchronizer and hold cells keep their masters.
+proc swap_base_flavours {} {
+  set classes [classify_cells]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set step [dict create]
+    set missing 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                        -unique_paths_to_endpoint -slack_max $::eco_setup_margin] {
+      incr missing
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
+        set name [get_full_name $inst]
+        if {![dict exists $::base_cells $name] || ![dict exists $classes $name]} continue
+        if {[dict get $classes $name] ni {flop flop_inverter port logic}} continue
+        dict set step $name 1
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $step] {
+      set master_name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      set index [lsearch $::vt_order [cell_vt $master_name]]
+      if {$index <= 0} continue
+      set faster [cell_flavour $master_name [lindex $::vt_order [expr {$index - 1}]]]
+      set inst [[ord::get_db_block] findInst $name]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $name] $faster
+      $inst setDoNotTouch $held
+      if {[dict exists $::base_swaps $name]} {
+        dict set ::base_swaps $name [list [lindex [dict get $::base_swaps $name] 0] $faster]
+      } else {
+        dict set ::base_swaps $name [list $master_name $faster]
+      }
+      incr swapped
+    }
+    puts "flavour pass $pass: $missing endpoints under [format %.0f $::eco_setup_margin] ps, $swapped base cells one step faster"
+    if {$swapped == 0} break
+  }
+}
 for {set round 1} {$round <= 3} {incr round} {
   set rules_failing [expr {[dict get $timing "slew violations"] + [dict get $timing "capacitance violations"] > 0}]
   set setup_failing [expr {[dict get $timing "slow setup"] < $eco_setup_margin}]
@@ -402,6 +449,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {$setup_failing} {
     repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  # Where the grade allows it and new paths still miss, base cells on them change flavour in
+  # place. Clock, synchronizer and hold cells stay held; no cell is added, moved or resized.
+  if {$setup_failing && $eco_base_flavour_swaps} {
+    swap_base_flavours
   }
   if {$hold_failing} {
     repair_timing -hold -hold_margin 0
@@ -444,4 +496,11 @@ stage_report final
 set report [open $results/reports/final.rpt a]
 puts $report "route markers $markers"
 puts $report "cells added [llength $new_cells]"
+puts $report "base cells swapped in place [dict size $base_swaps]"
 close $report
+set output [open $results/reports/base_swaps.tsv w]
+puts $output "cell\tbefore\tafter"
+dict for {name masters} $base_swaps {
+  puts $output [join [concat $name $masters] \t]
+}
+close $output

@@ -52,6 +52,19 @@ set least_width [expr {3 * (2 * $macro_width($bank_master) + $bank_channel) + $b
 set core_width [expr {max($core_area / $core_height, $least_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
+# A grade with an outline of its own takes it as it stands, if it holds the macros and rows as above
+if {[llength $core_size] == 2} {
+  lassign $core_size fixed_width fixed_height
+  set fixed_rows [expr {int(round($fixed_height / $row_height))}]
+  if {$fixed_width < $least_width || $fixed_height < $least_height || $fixed_rows % 8 != 4
+      || abs($fixed_rows * $row_height - $fixed_height) > 1e-6
+      || abs(round($fixed_width / $site_width) * $site_width - $fixed_width) > 1e-6} {
+    error "floorplan: the outline $fixed_width x $fixed_height um does not hold the macros on whole rows and sites"
+  }
+  set core_width $fixed_width
+  set core_height $fixed_height
+}
+
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

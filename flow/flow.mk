@@ -10,9 +10,13 @@ CONVERT ?= convert
 PICTURE ?= doc/figures/placement.png
 LAYOUT_PICTURE ?= doc/figures/layout.png
 
-# scan_en stays free in the layout, so that shift paths get hold repair too.
+# At 900 MHz scan_en stays free in the layout, so that shift paths get hold repair too. The 1 GHz
+# grade bounds it as the shift mode does (constraints/dte_func.sdc). DTE_GRADE selects the grade's
+# settings in flow/settings.tcl.
+DTE_GRADE ?= 900m
+PNR_SCAN_EN ?= 1
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) SCAN_EN_FREE=1
+  SDC_FILE=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) SCAN_EN_FREE=$(PNR_SCAN_EN) DTE_GRADE=$(DTE_GRADE)
 PNR_RUN = $(PNR_ENV) $(PNR_BATCH)
 
 # Every stage reads the settings and the guards.

@@ -84,6 +84,25 @@ for {set round 1} {$round <= $reroute_rounds} {incr round} {
   route_once
 }
 
+# Markers left after the rounds: the nets of the markers alone are taken out and routed again
+# around the rest, up to route_closing_calls times. A window, as in the rounds above, took out too
+# many nets at the copy buffer's pin edge to close there.
+for {set call 1} {$call <= $route_closing_calls} {incr call} {
+  lassign [route_markers] marker_nets boxes
+  if {[llength $boxes] == 0} break
+  set rerouted 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "closing call $call: [llength $boxes] markers, $rerouted nets taken out"
+  route_once
+}
+
 lassign [route_markers] marker_nets boxes
 set report [open $results/reports/route.rpt w]
 puts $report "markers [llength $boxes]"

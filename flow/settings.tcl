@@ -132,6 +132,9 @@ set setup_margin 0
 # Leakage recovery
 # Setup slack kept at SS at every endpoint, in ps (Specification, Leakage recovery)
 set recover_guard 25
+# The 1 GHz grade's band, from the flow's timing against sign-off's on that grade's own layouts
+# before recovery, and at least 10 ps
+set recover_guard_1g 25
 # Swapped flops load the frozen tree a little differently, so hold may settle this much below the
 # repair margin
 set recover_hold_drift 1.0
@@ -149,11 +152,32 @@ set pin_edge_adjustment {M4 0.5 M5 0.5}
 set detailed_route_end_iteration 64
 set reroute_rounds 4
 set reroute_window_um 1.5
+# Calls that reroute only the nets of markers left after the rounds: the 1 GHz grade sets 2
+set route_closing_calls 0
 # Fill of every threshold voltage, since a gap takes the implant of its
 # neighbours
 set fill_masters {}
 foreach vt {R L SL} {
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Speed grade
+# The 900 MHz grade sizes its core from the netlist. The 1 GHz grade (DTE_GRADE=1g) takes the 1.x
+# outline as it stands, core 278.100 x 186.840 um at a margin of 2.16 um, so that either grade fits
+# the same slot, and keeps its own guard band for the leakage recovery (Specification, 1 GHz speed
+# grade).
+set grade [expr {[info exists ::env(DTE_GRADE)] ? $::env(DTE_GRADE) : "900m"}]
+set core_size {}
+# An ECO on a routed database may change the threshold voltage of base cells in place (same
+# footprint and pins, no move), where new paths still miss setup after repair of the new cells.
+set eco_base_flavour_swaps 0
+if {$grade eq "1g"} {
+  set core_size {278.100 186.840}
+  set eco_base_flavour_swaps 1
+  set route_closing_calls 2
+  set recover_guard $recover_guard_1g
+} elseif {$grade ne "900m"} {
+  error "settings: unknown speed grade $grade"
 }
 
 # Stage guards

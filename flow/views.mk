@@ -64,10 +64,13 @@ $(VIEWS_DIR)/$(VIEW_DESIGN).lef: $(call view_layout,6_final.odb) $(call stamps,$
 # A timing model writer may count an input's driving cell into the arcs, the clock ports' too, while
 # the parent brings its own drivers. The models are therefore written from a copy of the functional
 # constraints without set_driving_cell.
+# VIEW_FUNC_SDC is the grade's functional file, which may source constraints/dte_func.sdc.
+VIEW_FUNC_SDC ?= constraints/dte_func.sdc
 VIEW_MODEL_SDC := $(VIEWS_DIR)/model_sdc
-VIEW_MODEL_SOURCES := constraints/dte_func.sdc constraints/dte_common.sdc
+VIEW_MODEL_SOURCES := $(sort constraints/dte_func.sdc constraints/dte_common.sdc $(VIEW_FUNC_SDC))
+VIEW_MODEL_FUNC := $(VIEW_MODEL_SDC)/$(notdir $(VIEW_FUNC_SDC))
 
-$(VIEW_MODEL_SDC)/dte_func.sdc: $(call stamps,$(VIEW_MODEL_SOURCES))
+$(VIEW_MODEL_FUNC): $(call stamps,$(VIEW_MODEL_SOURCES))
 	mkdir -p $(VIEW_MODEL_SDC)
 	grep -q '^[[:space:]]*set_driving_cell[[:space:]]' $(VIEW_MODEL_SOURCES)
 	for source in $(VIEW_MODEL_SOURCES); do \
@@ -76,23 +79,23 @@ $(VIEW_MODEL_SDC)/dte_func.sdc: $(call stamps,$(VIEW_MODEL_SOURCES))
 	! grep -n set_driving_cell $(VIEW_MODEL_SDC)/*.sdc || { rm -f $@; exit 1; }
 
 # Timing models, one corner a session
-$(VIEWS_DIR)/$(VIEW_DESIGN)_%.lib: $(call view_layout,6_final.odb 6_final.spef) $(VIEW_MODEL_SDC)/dte_func.sdc \
+$(VIEWS_DIR)/$(VIEW_DESIGN)_%.lib: $(call view_layout,6_final.odb 6_final.spef) $(VIEW_MODEL_FUNC) \
   $(call stamps,$(VIEW_SCRIPTS))
 	mkdir -p $(VIEWS_DIR)/work $(VIEWS_DIR)/logs
-	VIEW_STEP=model VIEW_CORNER=$* VIEW_SDC=$(VIEW_MODEL_SDC)/dte_func.sdc \
+	VIEW_STEP=model VIEW_CORNER=$* VIEW_SDC=$(VIEW_MODEL_FUNC) \
 	  $(VIEW_RUN) $(PNR_LOG_OPTION) $(VIEWS_DIR)/logs/model_$*.log flow/views.tcl
 
 # Hand-off constraints
 # Each resolved file must give exactly the constraints of its source on this layout.
-VIEW_SDC_SOURCES := constraints/dte_func.sdc constraints/dte_shift.sdc constraints/dte_common.sdc
+VIEW_SDC_SOURCES := $(sort constraints/dte_func.sdc constraints/dte_shift.sdc constraints/dte_common.sdc $(VIEW_FUNC_SDC))
 VIEW_SDC_FILES := $(VIEWS_DIR)/$(VIEW_DESIGN).sdc $(VIEWS_DIR)/$(VIEW_DESIGN)_shift.sdc
-VIEW_SDC_PAIRS := func:constraints/dte_func.sdc:$(VIEWS_DIR)/$(VIEW_DESIGN).sdc \
+VIEW_SDC_PAIRS := func:$(VIEW_FUNC_SDC):$(VIEWS_DIR)/$(VIEW_DESIGN).sdc \
   shift:constraints/dte_shift.sdc:$(VIEWS_DIR)/$(VIEW_DESIGN)_shift.sdc
 
 $(VIEW_SDC_FILES) &: $(call view_layout,6_final.odb 6_final.spef) $(call stamps,$(VIEW_SDC_SOURCES) $(VIEW_SCRIPTS))
 	mkdir -p $(VIEWS_DIR)/work $(VIEWS_DIR)/logs
 	rm -f $(VIEW_SDC_FILES)
-	VIEW_STEP=constraints VIEW_SDC=constraints/dte_func.sdc \
+	VIEW_STEP=constraints VIEW_SDC=$(VIEW_FUNC_SDC) VIEW_FUNC_SDC=$(VIEW_FUNC_SDC) \
 	  $(VIEW_RUN) $(PNR_LOG_OPTION) $(VIEWS_DIR)/logs/constraints.log flow/views.tcl
 	status=0; \
 	for pair in $(VIEW_SDC_PAIRS); do \

@@ -61,22 +61,30 @@ proc signal_obstructions {body} {
 
 # Constraint files that stand alone, with the mean clock arrival resolved on
 # this layout
-proc resolve_constraints {source target references} {
+# The lines of a constraint file, with each file that it sources from its own folder in place, at
+# any depth: the 1 GHz grade's file sources the functional one, which sources the common one.
+proc constraint_lines {source sources_name} {
+  upvar $sources_name sources
+  lappend sources $source
   set input [open $source]
   set text [read $input]
   close $input
   set lines {}
-  set sources [list $source]
   foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} continue
     if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> included]} {
-      set included [file join [file dirname $source] $included]
-      set common [open $included]
-      lappend lines {*}[split [string trimright [read $common] \n] \n]
-      close $common
-      lappend sources $included
+      lappend lines {*}[constraint_lines [file join [file dirname $source] $included] sources]
       continue
     }
+    lappend lines $line
+  }
+  return $lines
+}
+
+proc resolve_constraints {source target references} {
+  set sources {}
+  set lines {}
+  foreach line [constraint_lines $source sources] {
     if {[regexp {\[at_mean_arrival (\S+)\]} $line -> clock]} {
       if {![dict exists $references $clock]} {
         error "no reference register for $clock"
@@ -180,7 +188,7 @@ switch $step {
       dict set references $clock [get_full_name [lindex $words $at+1]]
       puts "views: $clock reference [dict get $references $clock]"
     }
-    resolve_constraints constraints/dte_func.sdc $views/$design.sdc $references
+    resolve_constraints $::env(VIEW_FUNC_SDC) $views/$design.sdc $references
     resolve_constraints constraints/dte_shift.sdc $views/${design}_shift.sdc $references
   }
 
