@@ -24,6 +24,7 @@ include checks/in_flight.mk
 include eco/eco.mk
 include eco/fix.mk
 include eco/lp.mk
+include grade/1g.mk
 include checks/fix_mutants.mk
 include checks/mutant_tests.mk
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy rate of the workload run against the entry loop: IN_FLIGHT / (32 + k) lines a cycle."""
+"""Copy rate of the workload run against the entry loop: IN_FLIGHT / (a + b + k) lines a cycle, with
+agents that answer in a + b cycles (32 by default), and optionally a least rate that it must reach."""
 
 import argparse
 import re
@@ -15,6 +16,8 @@ def main():
     parser.add_argument("--loop", type=int, required=True, help="engine cycles k of the entry loop")
     parser.add_argument("--status", help="file with the simulator's exit code")
     parser.add_argument("--tolerance", type=float, default=0.2, help="percentage points")
+    parser.add_argument("--round-trip", type=int, default=ROUND_TRIP, help="agent cycles a + b of the run")
+    parser.add_argument("--min-pct", type=float, help="least copy rate, in percent")
     args = parser.parse_args()
 
     try:
@@ -42,13 +45,17 @@ def main():
         return 1
 
     measured = float(figures[0])
-    expected = min(100.0, 100.0 * args.size / (ROUND_TRIP + args.loop))
+    expected = min(100.0, 100.0 * args.size / (args.round_trip + args.loop))
     if abs(measured - expected) > args.tolerance:
         print(f"FAIL in_flight_{args.size}: copy rate {measured:.2f}% at IN_FLIGHT {args.size}, "
-              f"expected {expected:.2f}% for a loop of {ROUND_TRIP} + {args.loop} cycles")
+              f"expected {expected:.2f}% for a loop of {args.round_trip} + {args.loop} cycles")
+        return 1
+    if args.min_pct is not None and measured < args.min_pct:
+        print(f"FAIL in_flight_{args.size}: copy rate {measured:.2f}% at IN_FLIGHT {args.size}, "
+              f"under the least rate of {args.min_pct:.2f}% with {args.round_trip}-cycle agents")
         return 1
     print(f"PASS in_flight_{args.size}: copy rate {measured:.2f}% at IN_FLIGHT {args.size}, "
-          f"expected {expected:.2f}% for a loop of {ROUND_TRIP} + {args.loop} cycles")
+          f"expected {expected:.2f}% for a loop of {args.round_trip} + {args.loop} cycles")
     return 0
 
 

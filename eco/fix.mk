@@ -30,7 +30,7 @@ fix_design = $(shell python3 -c 'import json; d = json.load(open("$(1)")); $(2)'
 # Targets of one revision
 # $(1) revision
 define fix_revision
-$(1)_PATCHES := $$($(1)_RELEASE_PATCHES) $$(FIX_OWN_PATCHES)
+$(1)_PATCHES := $$($(1)_RELEASE_PATCHES) $$(FIX_OWN_PATCHES) $$($(1)_GRADE_PATCHES)
 $(1)_DIR := build/$(1)
 $(1)_SRC := build/$(1)/src
 $(1)_RTL_FILES = $$(call fix_design,$$($(1)_DESIGN),print(" ".join(d["files"])))

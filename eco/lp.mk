@@ -64,7 +64,7 @@ $(1)-recovery-check: $(1)-leakage
 	  --before $$($(1)_DIR)/leakage/before_SS.tsv --after $$($(1)_DIR)/leakage/after_SS.tsv \
 	  --before-typical $$($(1)_DIR)/leakage/before_TT.tsv --after-typical $$($(1)_DIR)/leakage/after_TT.tsv \
 	  --setup-before $$($(1)_PNR_DIR)/reports/setup_before_slow.tsv --setup-after $$($(1)_PNR_DIR)/reports/setup_final.tsv \
-	  --guard $$$$(sed -n 's/^set recover_guard //p' flow/settings.tcl) \
+	  --guard $$$$(sed -n 's/^set $$(or $$($(1)_GUARD_NAME),recover_guard) //p' flow/settings.tcl) \
 	  --drift $$$$(sed -n 's/^set recover_setup_drift //p' flow/settings.tcl) \
 	  --target-pct $$(LEAKAGE_TARGET_PCT) --revision $(1) --table $$($(1)_DIR)/leakage/leakage_table.rst
 
