@@ -36,7 +36,7 @@ SIGNOFF_JOBS ?= 8
 
 # Continuous integration: function, the flow through placement and its checks
 ci: ci-function ci-eco ci-fix fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad \
-  mutant-tests mutant-tests-bad recovery-check-bad guard-band-bad equivalence-netlists-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan
+  mutant-tests mutant-tests-bad recovery-check-bad guard-band-bad equivalence-netlists-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan ci-1g
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -73,28 +73,124 @@ $(PNR_DIR)/4_place.v: $(call stamps,$(PNR_DIR)/4_place.odb flow/netlist.tcl)
 equivalence-place: $(PNR_DIR)/4_place.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/4_place.v EQ_DIR=$(PNR_DIR)/eq
 
-# The whole sign-off, outside CI: synthesis and layout to GDS, then the command and the
-# project's own checks on the final layout, then the same for the final revision's ECO on that
-# layout, for the 1.1 revisions, each an ECO on one of those two layouts, and for the 1.2 revisions,
-# each a leakage recovery on one of the 1.1 layouts. Every part runs, and the target fails if one
-# failed.
+# The whole sign-off, outside CI, of all eight revisions: synthesis and layout to GDS, then the
+# command and the project's own checks on each final layout. The 1.0 base and the 1 GHz grade's 1g
+# are laid out anew; the final revision and the 1.1 fix are ECOs on the base, the 1.1 final
+# revision an ECO on the final one, eco_1g an ECO on 1g, and the 1.2 and 1.3 revisions leakage
+# recoveries on their start layouts. Independent revisions run side by side in SIGNOFF_STREAMS make
+# jobs, each layout step before the steps that read its database. Every part runs (make -k), each
+# writes its log to build/signoff/logs, and the target fails if one failed.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_STREAMS ?= 3
+SIGNOFF_LOG_DIR := build/signoff/logs
 SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-table power-idle-bad slvt outline clock-table clock-table-bad
 SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
   RESET_X_NETLIST=$(PNR_DIR)/6_final.v POWER_NETLIST=$(PNR_DIR)/6_final.v POWER_DEF=$(PNR_DIR)/6_final.def \
   POWER_SPEF=$(PNR_DIR)/6_final.spef CLOCK_DIR=$(CLOCK_BASE_DIR)
 
-signoff: final layout-picture views
+.PHONY: base-checks base-signoff
+
+# The base revision's sign-off and checks on its layout as it stands
+base-checks:
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$script $(SIGNOFF_SCRIPT_FILES) || { echo "check $$script failed"; status=1; }; \
 	done; \
-	$(MAKE) eco-signoff || { echo "the final revision's sign-off failed"; status=1; }; \
-	for revision in $(FIX_REVISIONS) $(LP_REVISIONS); do \
-	  $(MAKE) $$revision-signoff || { echo "the sign-off of revision $$revision failed"; status=1; }; \
-	done; \
-	$(MAKE) guard-band || { echo "check guard-band failed"; status=1; }; \
+	exit $$status
+
+base-signoff: final layout-picture
+	$(MAKE) base-checks
+
+# One step of make signoff: its output goes to its log, and a failure prints the log's end.
+signoff_step = @mkdir -p $(SIGNOFF_LOG_DIR); echo "$$(date -u +%T) start $@"; \
+  if { $(1); } > $(SIGNOFF_LOG_DIR)/$@.log 2>&1; then echo "$$(date -u +%T) done $@"; \
+  else tail -n 30 $(SIGNOFF_LOG_DIR)/$@.log; echo "$$(date -u +%T) FAILED $@: $(SIGNOFF_LOG_DIR)/$@.log"; exit 1; fi
+
+# Layout steps: the database and its clock tree tables, which the checks of this revision and of
+# the revisions built on it read
+SIGNOFF_GRADE_1G_TABLE_ENV := PNR_SDC=$(GRADE_1G_SDC) PNR_SCAN_EN=bound DTE_GRADE=1g
+signoff_clock_table = $(MAKE) clock-table PNR_DIR=$(1) CLOCK_DIR=$(2) $(3)
+
+.PHONY: signoff signoff-all signoff-layout-base signoff-layout-eco signoff-layout-fix signoff-layout-eco_fix \
+  signoff-layout-lp signoff-layout-eco_lp signoff-layout-1g signoff-layout-eco_1g signoff-layout-1g_lp \
+  signoff-layout-eco_1g_lp
+
+signoff-layout-base:
+	$(call signoff_step,$(MAKE) final layout-picture && $(call signoff_clock_table,$(PNR_DIR),$(CLOCK_BASE_DIR)))
+
+signoff-layout-eco: | signoff-layout-base
+	$(call signoff_step,$(MAKE) eco-final && $(call signoff_clock_table,$(ECO_PNR_DIR),$(CLOCK_FINAL_DIR)))
+
+signoff-layout-fix: | signoff-layout-base
+	$(call signoff_step,$(MAKE) fix-final && $(call signoff_clock_table,$(fix_PNR_DIR),build/clock/fix))
+
+signoff-layout-eco_fix: | signoff-layout-eco
+	$(call signoff_step,$(MAKE) eco_fix-final && $(call signoff_clock_table,$(eco_fix_PNR_DIR),build/clock/eco_fix))
+
+signoff-layout-lp: | signoff-layout-fix
+	$(call signoff_step,$(MAKE) lp-final && $(call signoff_clock_table,$(lp_PNR_DIR),build/clock/lp))
+
+signoff-layout-eco_lp: | signoff-layout-eco_fix
+	$(call signoff_step,$(MAKE) eco_lp-final && $(call signoff_clock_table,$(eco_lp_PNR_DIR),build/clock/eco_lp))
+
+signoff-layout-1g:
+	$(call signoff_step,$(MAKE) 1g-final && \
+	  $(call signoff_clock_table,$(1g_PNR_DIR),build/clock/1g,$(SIGNOFF_GRADE_1G_TABLE_ENV)))
+
+signoff-layout-eco_1g: | signoff-layout-1g
+	$(call signoff_step,$(MAKE) eco_1g-final && \
+	  $(call signoff_clock_table,$(eco_1g_PNR_DIR),build/clock/eco_1g,$(SIGNOFF_GRADE_1G_TABLE_ENV)))
+
+signoff-layout-1g_lp: | signoff-layout-1g
+	$(call signoff_step,$(MAKE) 1g_lp-final && \
+	  $(call signoff_clock_table,$(1g_lp_PNR_DIR),build/clock/1g_lp,$(SIGNOFF_GRADE_1G_TABLE_ENV)))
+
+signoff-layout-eco_1g_lp: | signoff-layout-eco_1g
+	$(call signoff_step,$(MAKE) eco_1g_lp-final && \
+	  $(call signoff_clock_table,$(eco_1g_lp_PNR_DIR),build/clock/eco_1g_lp,$(SIGNOFF_GRADE_1G_TABLE_ENV)))
+
+# Check steps: views, the sign-off command and the project's checks of one revision. dte_1g's
+# [frozen] check reads the routed dte_fix layout, the slot that both grades share.
+SIGNOFF_REVISIONS := base eco fix eco_fix lp eco_lp 1g_lp eco_1g_lp
+
+.PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-route-1g signoff-route-eco_1g \
+  signoff-guard-band signoff-guard-band-1g
+
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval signoff-checks-$(revision): | signoff-layout-$(revision)))
+signoff-checks-1g_lp: | signoff-layout-fix
+
+$(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)): signoff-checks-%:
+	$(call signoff_step,$(MAKE) $*-checks)
+
+# Timing of the 1 GHz layouts before recovery, for the grade's guard band
+signoff-route-1g: | signoff-layout-1g
+	$(call signoff_step,$(MAKE) 1g-route-timing)
+
+signoff-route-eco_1g: | signoff-layout-eco_1g
+	$(call signoff_step,$(MAKE) eco_1g-route-timing)
+
+signoff-guard-band: | signoff-checks-fix signoff-checks-eco_fix signoff-layout-lp signoff-layout-eco_lp
+	$(call signoff_step,$(MAKE) guard-band)
+
+signoff-guard-band-1g: | signoff-route-1g signoff-route-eco_1g signoff-layout-1g_lp signoff-layout-eco_1g_lp
+	$(call signoff_step,$(MAKE) guard-band-1g)
+
+SIGNOFF_STEPS := $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-guard-band signoff-guard-band-1g
+
+signoff-all: $(SIGNOFF_STEPS)
+
+# The verdict of each revision and each failed step, from the logs, and the exit code of the whole
+signoff:
+	rm -rf $(SIGNOFF_LOG_DIR)
+	mkdir -p $(SIGNOFF_LOG_DIR)
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_STREAMS) signoff-all || status=1; \
+	grep -h '^SIGNOFF \(PASS\|FAIL\)' $(SIGNOFF_LOG_DIR)/signoff-checks-*.log || true; \
+	grep -h '^check .* failed$$\|failed$$' $(SIGNOFF_LOG_DIR)/*.log || true; \
+	grep -h '^guard band:' $(SIGNOFF_LOG_DIR)/signoff-guard-band*.log || true; \
+	echo "MAKE SIGNOFF status $$status"; \
 	exit $$status
 
 # Generated tables of the documents, from the last make signoff

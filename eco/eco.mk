@@ -120,6 +120,11 @@ ECO_SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(
   POWER_DESIGN=$(ECO_DESIGN) "POWER_PATCHES=$(ECO_PATCHES)" POWER_DIR=$(ECO_DIR)/power POWER_REVISION=final
 
 eco-signoff: eco-final
+	$(MAKE) eco-checks
+
+.PHONY: eco-checks
+
+eco-checks:
 	status=0; \
 	$(MAKE) views PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=final || status=1; \
 	$(SIGNOFF) run signoff/dte_eco.toml -D layout=$(ECO_PNR_DIR) -D base=$(ECO_BASE_DIR) -j $(SIGNOFF_JOBS) \

@@ -188,6 +188,11 @@ $(1)_SCRIPT_FILES := SCAN_NETLIST=$$($(1)_PNR_DIR)/6_final.v SCAN_CHAINS=$$($(1)
   CLOCK_FINAL_PNR=$$($(1)_PNR_DIR) CLOCK_FINAL_DIR=build/clock/$(1)
 
 $(1)-signoff: $(1)-final
+	$$(MAKE) $(1)-checks
+
+.PHONY: $(1)-checks
+
+$(1)-checks:
 	status=0; \
 	$$(MAKE) $(1)-frozen-check || status=1; \
 	$$(MAKE) views PNR_DIR=$$($(1)_PNR_DIR) VIEWS_DIR=$$($(1)_VIEWS_DIR) VIEW_REVISION=$$($(1)_VIEW_REVISION) || status=1; \

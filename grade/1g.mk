@@ -149,3 +149,23 @@ agents-36-bad: fix-sources
 	cat $(AGENTS_36_DIR)/bad/check.txt
 	grep -q "FAIL in_flight_36: copy rate .* under the least rate of 95.00% with 36-cycle agents" $(AGENTS_36_DIR)/bad/check.txt
 	@echo "agents-36-bad: IN_FLIGHT 36 misses the rate with 36-cycle agents, as it must"
+
+# The grade in CI: the design descriptions and benches of both revisions at the grade's period, the
+# 36-cycle workload and its failing case, the flow through global placement with its stage guards,
+# equivalence of the placed netlist with the grade's RTL, the early sign-off, and the floorplan and
+# scan checks on the placed layout
+.PHONY: ci-1g ci-1g-function ci-1g-place
+
+ci-1g: ci-1g-function agents-36 agents-36-bad ci-1g-place
+
+ci-1g-function: 1g-sources eco_1g-sources
+	$(SIGNOFF) run $(1g_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci_1g -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(eco_1g_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci_eco_1g -j $(SIGNOFF_JOBS)
+
+ci-1g-place: 1g-synth
+	$(MAKE) $(GRADE_1G_FLOW) $(1g_PNR_DIR)/4_place.v check_floorplan check_guards_bad
+	$(MAKE) equivalence EQ_NETLIST=$(1g_PNR_DIR)/4_place.v EQ_DIR=$(1g_PNR_DIR)/eq EQ_STAGES=$(1g_SYN_DIR)/stages \
+	  RTL_FILES="$(1g_RTL_FILES)"
+	$(SIGNOFF) run $(1g_CONFIG) --early $(1g_PNR_DIR)/4_place.def --out build/signoff/ci_early_1g -j $(SIGNOFF_JOBS)
+	$(MAKE) scan-shift SCAN_NETLIST=$(1g_PNR_DIR)/4_place.v SCAN_CHAINS=$(1g_PNR_DIR)/scan_chains.txt \
+	  SCAN_SHIFT_DIR=$(1g_DIR)/scan_shift_place
