@@ -122,10 +122,21 @@ proc step_back {name} {
 # Swapped cells that can explain a failing path: its own cells first. Where none of those was
 # swapped, the loads on its nets and the flops on its launch and capture clock leaves, whose pin
 # capacitance changed under the frozen tree.
+# The record of swaps is keyed by the database's names, which escape brackets, while the timer's
+# names do not. With recover_db_names at 0 (900 MHz, as released) the timer's name is looked up
+# as it is, so a cell whose name holds a bracket never explains a path; 1 escapes the brackets as
+# the database does.
+proc swap_key {inst} {
+  if {$::recover_db_names} {
+    return [string map {\[ \\[ \] \\]} [get_full_name $inst]]
+  }
+  return [get_full_name $inst]
+}
+
 proc add_swapped {cells_name pin} {
   upvar $cells_name cells
   if {[catch {get_property $pin instance} inst] || $inst eq ""} return
-  set name [get_full_name $inst]
+  set name [swap_key $inst]
   if {[dict exists $::swapped $name]} {
     dict set cells $name 1
   }
@@ -157,6 +168,34 @@ proc path_cells {path_end} {
         add_swapped cells $load
       }
     }
+  }
+  if {[dict size $cells] > 0 || $::recover_side_depth == 0} {
+    return [dict keys $cells]
+  }
+  # Still none: a gate's output slew is the worst over all its inputs, so a slower cell that drives
+  # a side input of a gate on the path, or lies up to recover_side_depth gates behind one, lengthens
+  # the path's next delays too.
+  set front {}
+  foreach driver $drivers {
+    if {[catch {get_property $driver instance} inst] || $inst eq ""} continue
+    lappend front $inst
+  }
+  set seen [dict create]
+  for {set depth 1} {$depth <= $::recover_side_depth && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach inst $front {
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          if {[catch {get_property $source instance} owner] || $owner eq ""} continue
+          set name [get_full_name $owner]
+          if {[dict exists $seen $name]} continue
+          dict set seen $name 1
+          add_swapped cells $source
+          lappend next $owner
+        }
+      }
+    }
+    set front $next
   }
   return [dict keys $cells]
 }
@@ -197,10 +236,10 @@ proc limit_cells {} {
     }
     set owners {}
     if {[get_property $pin is_port] == 0} {
-      lappend owners [get_full_name [get_property $pin instance]]
+      lappend owners [swap_key [get_property $pin instance]]
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      lappend owners [get_full_name [get_property $driver instance]]
+      lappend owners [swap_key [get_property $driver instance]]
     }
     foreach name $owners {
       if {[dict exists $::swapped $name]} {
@@ -223,6 +262,19 @@ proc settle {label} {
             $label $round $setup_failing $hold_failing [llength $cells]]
     if {[llength $cells] == 0} {
       if {$setup_failing + $hold_failing > 0} {
+        if {$::verbose} {
+          set shown 0
+          foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+                              -unique_paths_to_endpoint -slack_max $::recover_guard] {
+            report_checks -path_delay max -to [get_property $path_end endpoint] -format full_clock_expanded \
+              -fields {slew cap input_pins fanout} -digits 2
+          }
+          set output [open $::results/reports/swaps_unsettled.tsv w]
+          dict for {name vt} $::swapped {
+            puts $output "$name\t[[[[ord::get_db_block] findInst $name] getMaster] getName]"
+          }
+          close $output
+        }
         error "$label: endpoints below the floor on paths with no swapped cell"
       }
       return

@@ -141,6 +141,12 @@ set recover_hold_drift 1.0
 # An endpoint already under the guard band keeps its 1.1 slack, less this drift from loads that
 # no path of its own shows
 set recover_setup_drift 0.5
+# Where no swapped cell on a failing path, on its nets or on its flops' clock leaves explains it,
+# the recovery looks this many gates behind the side inputs of the path's gates (the 1 GHz grade
+# sets 3; at 900 MHz no path needed it)
+set recover_side_depth 0
+# Swapped cells looked up by the database's names (see flow/recover.tcl); the 1 GHz grade sets 1
+set recover_db_names 0
 # Slack windows of the bulk passes, in ps
 set recover_windows {400 250 160 110 80 60 45 35}
 
@@ -175,6 +181,8 @@ if {$grade eq "1g"} {
   set core_size {278.100 186.840}
   set eco_base_flavour_swaps 1
   set route_closing_calls 2
+  set recover_side_depth 3
+  set recover_db_names 1
   set recover_guard $recover_guard_1g
 } elseif {$grade ne "900m"} {
   error "settings: unknown speed grade $grade"
