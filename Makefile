@@ -226,8 +226,8 @@ doc-tables:
 
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $< | cut -d' ' -f1 > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:

@@ -16,8 +16,8 @@ clock_layout = $(patsubst %,$(CLOCK_DIR)/layout/%.sha256,$(1))
 $(CLOCK_DIR)/layout/%.sha256: FORCE
 	@mkdir -p $(dir $@)
 	@test -f $(PNR_DIR)/$* || { echo "$(PNR_DIR)/$* is missing: build the final layout first"; exit 1; }
-	@sha256sum < $(PNR_DIR)/$* | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum < $(PNR_DIR)/$* | cut -d' ' -f1 > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # One corner a session
 $(CLOCK_DIR)/clock_%.tsv: $(call clock_layout,6_final.odb 6_final.spef) \

@@ -50,8 +50,8 @@ view_layout = $(patsubst %,$(VIEWS_DIR)/layout/%.sha256,$(1))
 $(VIEWS_DIR)/layout/%.sha256: FORCE
 	@mkdir -p $(dir $@)
 	@test -f $(PNR_DIR)/$* || { echo "$(PNR_DIR)/$* is missing: build the final layout first"; exit 1; }
-	@sha256sum < $(PNR_DIR)/$* | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum < $(PNR_DIR)/$* | cut -d' ' -f1 > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl flow/guards.tcl
 

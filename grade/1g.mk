@@ -86,7 +86,9 @@ GRADE_1G_CHECK_ENV := PNR_SDC=$(GRADE_1G_SDC) PNR_SCAN_EN=bound DTE_GRADE=1g VIE
   POWER_LIMITS=signoff/dte_1g.limits.toml
 
 $(foreach revision,$(GRADE_1G_LP_REVISIONS),$(eval $(revision)_SCRIPT_FILES += $(GRADE_1G_CHECK_ENV)))
-$(foreach target,$(foreach revision,$(GRADE_1G_LP_REVISIONS),$(revision)-final $(revision)-leakage $(revision)-signoff),\
+$(foreach revision,$(GRADE_1G_LP_REVISIONS),$(eval $(revision)_VIEW_ENV := PNR_SDC=$(GRADE_1G_SDC) PNR_SCAN_EN=bound \
+  DTE_GRADE=1g VIEW_FUNC_SDC=$(GRADE_1G_SDC)))
+$(foreach target,$(foreach revision,$(GRADE_1G_LP_REVISIONS),$(revision)-final $(revision)-leakage $(revision)-signoff $(revision)-checks),\
   $(eval $(target): PNR_SDC = $(GRADE_1G_SDC))\
   $(eval $(target): PNR_SCAN_EN = bound)\
   $(eval $(target): DTE_GRADE = 1g)\

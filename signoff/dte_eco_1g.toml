@@ -130,8 +130,11 @@ reason = "every read is a single beat, so rlast is always high and carries no in
 start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # BEGIN eco/frozen.py
-except = []
-reason = "to be written by eco/frozen.py"
+except = [
+    "u_issue.lines_done*", "_080481_", "_080482_", "_080517_", "_080522_", "_080523_",
+    "_113069_",
+]
+reason = "the ECO adds the register u_issue.lines_done* on an existing clock leaf, and removes 6 gates of the 1.0 layout that the revised logic leaves without a load (103 cells added by the patch, before repair)"
 # END eco/frozen.py
 
 # At most 400 cells may be added to the dte_1g database or moved in it.
