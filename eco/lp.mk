@@ -102,7 +102,7 @@ $(1)-checks:
 	status=0; \
 	$$(MAKE) views PNR_DIR=$$($(1)_PNR_DIR) VIEWS_DIR=$$($(1)_VIEWS_DIR) VIEW_REVISION=$$($(1)_VIEW_REVISION) \
 	  $$($(1)_VIEW_ENV) || status=1; \
-	$$(SIGNOFF) run $$($(1)_CONFIG) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_OPTIONS) || status=1; \
+	$$(SIGNOFF) run $$($(1)_CONFIG) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_OPTIONS) $$($(1)_SIGNOFF_OPTIONS) || status=1; \
 	for script in $$($(1)_SCRIPTS); do \
 	  $$(MAKE) $$$$script $$($(1)_SCRIPT_FILES) || { echo "check $$$$script failed"; status=1; }; \
 	done; \

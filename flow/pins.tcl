@@ -1,5 +1,45 @@
 # Pin placement by interface
 set block [ord::get_db_block]
+
+# A grade that shares a slot takes every port's shape from the slot's table (flow/slot_pins.tcl),
+# and each port of the netlist must be in it.
+if {$slot_pins ne ""} {
+  set input [open $slot_pins]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed [dict create]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^# port.* in database units of (\d+) a micron} $line -> table_dbu] && $table_dbu != $dbu} {
+      error "pins: $slot_pins is in $table_dbu units a micron, the database in $dbu"
+    }
+    if {[string match "#*" $line] || $line eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "pins: unreadable line of $slot_pins: $line"
+    }
+    lassign $fields name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $slot_pins names $name, which is no port of the netlist"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    dict set placed $name 1
+  }
+  close $input
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} {
+      error "pins: port [$bterm getName] is not in $slot_pins"
+    }
+  }
+  puts "pins: [dict size $placed] ports placed from $slot_pins"
+  return
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]

@@ -174,11 +174,14 @@ foreach vt {R L SL} {
 # grade).
 set grade [expr {[info exists ::env(DTE_GRADE)] ? $::env(DTE_GRADE) : "900m"}]
 set core_size {}
+# Table of the slot's pins (flow/slot_pins.tcl), which the 1 GHz grade reads in place of placing them
+set slot_pins {}
 # An ECO on a routed database may change the threshold voltage of base cells in place (same
 # footprint and pins, no move), where new paths still miss setup after repair of the new cells.
 set eco_base_flavour_swaps 0
 if {$grade eq "1g"} {
   set core_size {278.100 186.840}
+  set slot_pins [file join [file dirname [file normalize [info script]]] .. grade slot_pins.tsv]
   set eco_base_flavour_swaps 1
   set route_closing_calls 2
   set recover_side_depth 3

@@ -42,10 +42,18 @@ $(foreach revision,$(GRADE_1G_REVISIONS),$(eval $(revision)-bench $(revision)-ca
 	$(call run_synthesis,$(1g_SYN_DIR),$(SYN_PARAMS))
 
 # Layout of revision 1g, by the base flow with the grade's settings
+GRADE_1G_SLOT_PINS := grade/slot_pins.tsv
 GRADE_1G_FLOW := PNR_DIR=$(1g_PNR_DIR) PNR_NETLIST=$(1g_SYN_DIR)/dte_top.v PNR_SDC=$(GRADE_1G_SDC) \
-  PNR_SCAN_EN=bound DTE_GRADE=1g
+  PNR_SCAN_EN=bound DTE_GRADE=1g PNR_SLOT_PINS=$(GRADE_1G_SLOT_PINS)
 
-.PHONY: 1g-place 1g-final
+.PHONY: 1g-place 1g-final slot-pins
+
+# The slot's pins, from the routed dte_fix layout: every port's layer and shape, which the grade's
+# floorplan places as they are (flow/pins.tcl), so that [frozen] finds the same pins and pin order.
+# The table is committed; this rule writes it again from a dte_fix layout.
+slot-pins:
+	@test -f $(fix_PNR_DIR)/6_final.odb || { echo "$(fix_PNR_DIR) holds no dte_fix layout: run make fix-final first"; exit 1; }
+	SLOT_DB=$(fix_PNR_DIR)/6_final.odb SLOT_PINS=$(GRADE_1G_SLOT_PINS) $(PNR_BATCH) flow/slot_pins.tcl
 
 1g-place: 1g-synth
 	$(MAKE) $(GRADE_1G_FLOW) $(1g_PNR_DIR)/4_place.odb
