@@ -359,3 +359,104 @@ mutants that survived the 1.0 and 1.1 benches with the MT prefix.
        can take the next page, so no port can differ.
      - ``make mutant-tests`` (in CI): the ``claim_countdown`` case passes with the unmutated run's
        trace of every output on all four 1.0 and 1.1 revisions.
+
+Release 1.3: the 1 GHz grade
+----------------------------
+
+The plan of the 1 GHz speed grade (Specification, Release 1.3) was reviewed before layout (SG for
+its findings), and the hazards of laying the block out at a tighter clock are listed with the HZ
+prefix, among them one found while the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - serious
+     - The final revision's claim-queue paths close with +42.0 ps in sign-off and +14.4 ps in the
+       flow at 900 MHz, so they are about 69 ps short at 1 GHz, inside an ECO of at most 400 cells
+       with the tree frozen. A recovery before the ECO would leave their cells already swapped to
+       RVT.
+     - The budgets are derived first (Specification, Budgets at 1 GHz). The ECO runs on the routed
+       ``1g`` database before its recovery, and may step base cells on failing paths one flavour
+       faster in place; the recovery comes last on both revisions.
+     - Runs G1 and G2: with base cells held the ECO left -82.0 ps; with flavour swaps in place it
+       closed at +12.1 ps in the flow. Sign-off setup of ``dte_eco_1g`` and its ECO-size goal
+       (run S15).
+   * - SG-2
+     - serious
+     - Agents answer in ns: a pair that meets 32 cycles at 900 MHz takes 36 at 1 GHz, and 36
+       entries then copy 36/40 = 90% of a line a cycle.
+     - ``IN_FLIGHT`` = 40 in the grade (``grade/in_flight_40.patch``), and a workload run with
+       36-cycle agents.
+     - ``make agents-36`` (in CI): 100.00% at 40 entries; ``make agents-36-bad`` (in CI): 90.01%
+       at 36 entries, which must fail the 95% rate.
+   * - SG-3
+     - serious
+     - A die of 285.0 x 189.4 um passes the area goal yet misses the slot, and no limit holds a
+       pin.
+     - The grade's flow takes the 1.x outline as it stands and places every signal port from the
+       slot's table (``grade/slot_pins.tsv``, written from the routed ``dte_fix`` layout), and
+       ``[frozen]`` in ``signoff/dte_1g.toml`` keeps ports, pins, pin order and outline against
+       that layout.
+     - Sign-off ``frozen`` of ``dte_1g`` (run S15). A first layout placed its pins by the placer and
+       failed that check with 1,270 pins moved (run G1); the table fixed it.
+   * - SG-4
+     - minor
+     - ``scan_en`` timed free at 1 GHz reads 49 to 75 ps short on paths that sign-off never times at
+       speed.
+     - The grade's flow bounds ``scan_en`` as the shift mode does (``SCAN_EN_FREE=bound``).
+     - The flow's stage guards in CI (``ci-1g-place``); sign-off ``slack`` in both modes on both
+       revisions (run S15).
+   * - SG-5
+     - minor
+     - SRAM loads of 3 and 4 mW are 900 MHz figures.
+     - 3.33 and 4.44 mW in ``signoff/dte_1g.limits.toml``.
+     - Sign-off ``power`` of both revisions at those loads (run S15).
+   * - HZ-1
+     - serious
+     - The set-merge-claim loop through the bank RAMs has 576 ps for logic and wire at 1 GHz,
+       against 687: a RAM's read data through merge, find-first and clear to its own write data.
+     - Budgeted (Specification, Budgets at 1 GHz); synthesis at 1.000 ns and the flow's repair at
+       every stage; the banks keep their channels and fences.
+     - Synthesis estimate +4.1 ps on the worst bank loop; sign-off setup of both revisions, whose
+       worst paths include RAM write data (run S15).
+   * - HZ-2
+     - moderate
+     - The root clock-gate enables come from flops at the leaves of the ungated tree into gates at
+       its root, so they lose the tree's insertion from a period that is 111 ps shorter.
+     - The enables are timed as any path, with the ICG's setup, in both modes.
+     - Sign-off ``slack`` and ``clocks`` of both revisions (run S15).
+   * - HZ-3
+     - moderate
+     - More SLVT and LVT cells at 1 GHz shorten the fast corner's clock-to-output, so hold at FF
+       has less room.
+     - The flow repairs hold at FF with the same margin as at 900 MHz, and the recovery keeps hold
+       above its floor at FF after its swaps.
+     - Sign-off hold at FF of both revisions (run S15): +1.0 ps in the first full sign-off of the
+       grade (run G3), the thinnest of any revision.
+   * - HZ-4
+     - serious
+     - The recovery at a tighter clock finds more endpoints near its band, and a failing path that
+       no swapped cell explains stops it. At 1 GHz it stopped: the swap record is keyed by the
+       database's names, which escape brackets, and the timer's are not, so a swapped flop inside
+       ``g_bank[5]`` never explained its own path.
+     - The grade escapes the names (``recover_db_names``) and looks three gates behind side inputs
+       (``recover_side_depth``); both stay off at 900 MHz, so the 1.2 revisions rebuild as
+       released. The guard band is derived on the grade's own layouts and must be at least 10 ps.
+     - ``make 1g_lp-recovery-check`` and ``make eco_1g_lp-recovery-check``, ``make guard-band-1g``
+       (run S15).
+   * - HZ-5
+     - minor
+     - The 1.2 recovery at 900 MHz has the same name look-up: a swapped cell whose name holds a
+       bracket never explains a failing path there either, and the loop steps back other cells of
+       the path instead.
+     - Left as released, so that the 1.2 revisions rebuild exactly; their results hold every
+       floor, which the recovery's rules check.
+     - ``make lp-recovery-check`` and ``make eco_lp-recovery-check`` (run S15). Listed as a known
+       weakness.

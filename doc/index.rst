@@ -2,7 +2,8 @@ Dirty-page tracking engine
 ==========================
 
 The engine logs every write to one HBM3E stack in a dirty bitmap of one bit per 64 KB page and, on
-command, copies the dirty pages coherently to the migration DMA. It is built in ASAP7 at 900 MHz.
+command, copies the dirty pages coherently to the migration DMA. It is built in ASAP7 at 900 MHz and, since
+release 1.3, as a 1 GHz speed grade in the same slot.
 
 .. list-table::
    :header-rows: 1
@@ -22,3 +23,5 @@ command, copies the dirty pages coherently to the migration DMA. It is built in 
      - Findings of the plan's reviews, their fixes and the runs that cover them
    * - Protocol models (``models.rst``)
      - The protocol models, what they cover and their results
+   * - Release history (``release_history.rst``)
+     - Status, targets table and notes of releases 1.0, 1.1 and 1.2, as they stood at release 1.2

@@ -75,6 +75,50 @@ six databases; ``make fix-final`` and ``make eco_fix-final`` build a 1.1 databas
 database that must have been built, and ``make lp-final`` and ``make eco_lp-final`` build a 1.2
 database on its 1.1 database.
 
+Release 1.3 adds a 1 GHz speed grade of release 1.1's function, for stacks whose channel controller
+runs at 1 GHz (HBM3E at 8.0 Gb/s). Both of its revisions are laid out anew at 1.000 ns in the same
+die and core outline with the same pins as the 900 MHz revisions, so either grade fits one slot
+(Specification, Release 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Revision
+     - Release
+     - Database to take
+     - Views
+   * - ``dte_1g``
+     - 1.3
+     - ``build/1g_lp/pnr/6_final.odb``
+     - ``views/1g/``, or ``build/1g_lp/views``
+   * - ``dte_eco_1g``
+     - 1.3
+     - ``build/eco_1g_lp/pnr/6_final.odb``
+     - ``views/final_1g/``, or ``build/eco_1g_lp/views``
+
+Take the grade of the stack's ``core_clk``: a 900 MHz stack takes ``dte_lp`` or ``dte_eco_lp``, a
+1 GHz stack ``dte_1g`` or ``dte_eco_1g``; within a grade, the base function until the final-epoch
+protocol is approved, and the final revision after that. A 900 MHz revision must not be clocked at
+1 GHz. Both grades have the same die (282.42 x 191.16 um), core, pins, pin order and supply mesh
+(``[frozen]`` of ``signoff/dte_1g.toml`` against ``dte_fix``), so the parent's floorplan and
+routing need no change. They differ in these points:
+
+- ``IN_FLIGHT`` is 40 in the 1 GHz grade, so the recall agent and the memory may take 36 core cycles
+  together (36.0 ns) at full rate, against 32 cycles (35.6 ns) at 900 MHz (Interface document,
+  Agent bounds of each speed grade). The host visibility bound is 10 core cycles in both, 10.0 ns
+  at 1 GHz.
+- The port budgets outside the block are the same in ps (400, 450 and 500 ps from the mean clock
+  arrival), so the block keeps 111 ps less inside on every port path; the timing models of each
+  grade give its own arcs. Read the grade's own views.
+- The SRAM loads of the specification are 3.33 and 4.44 mW at 1 GHz, against 3 and 4 mW.
+- Power and leakage of both grades are in the README's targets table (run S15): the 1 GHz cells
+  switch about 11% more at full load, and leak about as much as the 1.2 revisions after the grade's
+  own recovery.
+
+``make 1g-final`` and ``make eco_1g-final`` build the grade's databases before recovery (the second
+on the first), and ``make 1g_lp-final`` and ``make eco_1g_lp-final`` the recovered ones.
+
 Clocks
 ------
 

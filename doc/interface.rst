@@ -618,6 +618,37 @@ starts while the last reads of the previous pass are still out and claims a page
 final revision restarts a page. The agent must answer each recall on its own, and the memory each
 read.
 
+Agent bounds of each speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recall agent and the memory answer in ns, so their bound in core cycles depends on the grade.
+The engine copies one line a cycle while an entry's life, the agents' time plus four engine cycles,
+is at most ``IN_FLIGHT`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 14 28
+
+   * - Grade (``core_clk``)
+     - ``IN_FLIGHT``
+     - Recall plus read, full rate
+     - In ns
+     - Host visibility bound
+   * - 900 MHz (1.111 ns): ``dte``, ``dte_eco``, 1.1 and 1.2 revisions
+     - 36
+     - at most 32 cycles
+     - 35.6
+     - 10 core cycles, 11.1 ns
+   * - 1 GHz (1.000 ns): ``dte_1g``, ``dte_eco_1g``
+     - 40
+     - at most 36 cycles
+     - 36.0
+     - 10 core cycles, 10.0 ns
+
+Slower agents give ``IN_FLIGHT`` / (a + b + 4) lines a cycle. A pair that just meets 32 cycles at
+900 MHz takes 36 cycles at 1 GHz, which the 1 GHz grade streams at full rate (100.00% in
+``make agents-36``), where 36 entries would give 90%.
+
 Where requests meet
 -------------------
 

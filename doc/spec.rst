@@ -1208,6 +1208,208 @@ lie within 35 ps, against none in 1.1: the wall is there, and sign-off reads it 
 The disarmed-idle ratio under traffic falls from 8.10% to 4.97% (``dte_lp``) and 4.99%
 (``dte_eco_lp``) at SS. Figures of every mode and corner are in the run records (runs L1 and S13).
 
+Release 1.3: the 1 GHz speed grade
+----------------------------------
+
+Stacks with HBM3E at 8.0 Gb/s run their channel controller, and so ``core_clk``, at 1 GHz
+(8.0 Gb/s / 8). Release 1.3 is a second speed grade of release 1.1's function, laid out anew at
+1.000 ns in the same die and core outline with the same pins, so that chip integration can place
+either grade in the same slot. The 900 MHz revisions stay as delivered and rebuild exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Revision
+     - Start
+     - What it is
+   * - ``1g`` (laid out, not handed off)
+     - the 1.1 RTL with ``IN_FLIGHT`` = 40 (``grade/in_flight_40.patch``)
+     - synthesized and laid out anew at 1.000 ns in the 1.x outline, by the committed flow with
+       ``DTE_GRADE=1g``
+   * - ``eco_1g`` (laid out, not handed off)
+     - the routed ``1g`` database, before its recovery
+     - the final revision with the 1.1 fix, as an ECO (``eco/rtl.patch``, ``eco/fix/rtl.patch``)
+   * - ``dte_1g``
+     - ``1g``
+     - ``1g`` with its leakage recovered, as release 1.2 does (``build/1g_lp``)
+   * - ``dte_eco_1g``
+     - ``eco_1g``
+     - ``eco_1g`` with its leakage recovered (``build/eco_1g_lp``)
+
+The grade differs from 900 MHz in four files only: ``constraints/dte_1g_func.sdc`` sets the period
+to 1000 ps and reads the functional constraints; ``grade/in_flight_40.patch`` sets ``IN_FLIGHT``;
+``flow/settings.tcl`` holds the grade's settings under ``DTE_GRADE`` (the fixed outline, two closing
+calls of the router, base-cell flavour swaps in the ECO, the recovery's band and name look-up); and
+``grade/1g.mk`` names the revisions' sources, constraints and checks. The flow's scripts are the
+same for both grades.
+
+Budgets at 1 GHz
+~~~~~~~~~~~~~~~~
+
+The period falls by 111 ps. The budgets that move, beside their 900 MHz figures (SS, 5% late derate,
+35 ps setup uncertainty):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget
+     - 900 MHz
+     - 1 GHz
+     - Note
+   * - Set-merge-claim loop: period less uncertainty, RAM clock to ``rd_out`` (316) and RAM setup
+       (73), both at the 1.45 derate (see Set-merge-claim timing)
+     - 687 ps
+     - 576 ps
+     - synthesis at 1.000 ns estimates +4.1 ps on the worst bank loop (``wd_in`` of bank 4)
+   * - Final revision's claim-queue paths (``u_claim.queue_wait``, ``queue_page``)
+     - +42.0 ps sign-off, +14.4 ps in the flow
+     - about -69 ps and -97 ps if nothing changes
+     - inside an ECO of at most 400 cells with the tree frozen (Design review SG-1)
+   * - Port paths inside the block, counted from the mean clock arrival: period less uncertainty
+       less the outside budget (south 400, recall 500, east 450 ps)
+     - 676, 576, 626 ps
+     - 565, 465, 515 ps
+     - ``host_*`` and scan port 15 stay on ``cxl_clk`` (1.25 ns)
+   * - Root clock-gate enables: a flop on the ungated clock beside each gate, to the gate's ``ENA``
+     - about one period
+     - about one period, 111 ps less
+     - the gates sit at the root, so the enable loses the tree's insertion (about 60 ps to the gate
+       against 190 to 260 ps to a flop)
+   * - Crossings, ``set_max_delay -ignore_clock_latency``
+     - 1.0 ns
+     - 1.0 ns
+     - the Interface document's bound, the same at both grades; it is now one core period
+   * - Host visibility, 10 core cycles
+     - 11.11 ns, path 9.17 ns
+     - 10.0 ns, path 8.50 ns
+     - margin before the first scan read 3.75 and 3.5 core cycles (table below)
+   * - ``IN_FLIGHT``: entry life 32 + 4 cycles at 900 MHz, 36 + 4 at 1 GHz (agents in ns)
+     - 36
+     - 40
+     - see below
+
+The host path in ns at 1 GHz: the observation cycle and the FIFO write are two ``cxl_clk`` cycles
+(2.50 ns), the first core edge after the pointer changes and the one more edge for a late first
+stage are 1.0 ns each, the second synchronizer stage 1.0 ns, and the range check, filter and queue
+entry three core cycles (3.0 ns): 8.50 ns, or 8.5 core cycles, against the bound of 10 (10.0 ns).
+A scan read of the first word comes at T + 2, so the margin is 3.5 core cycles, against 3.75 at
+900 MHz. The bench runs the grade at ``+period_ns=1.0``, so the host crossing and the visibility
+bounds are simulated at the real clock ratio (1.25 : 1.0).
+
+Agents answer in ns. A recall and read pair that just meets 32 cycles at 900 MHz takes 35.6 ns, 36
+cycles at 1 GHz, so an entry lives 36 + 4 = 40 cycles, and 36 entries would copy 36 / 40 = 90% of a
+line a cycle (Design review SG-2). ``IN_FLIGHT`` is therefore 40 in this grade. It is a parameter of
+``dte_top`` whose 900 MHz value the released RTL keeps, and the grade sets it by a patch that make
+applies to its own copy of the RTL. The workload run with agents at 18 + 18 cycles
+(``make agents-36``, in CI) copies 100.00% of a line a cycle at 40 entries; the same run on the
+900 MHz RTL (36 entries) gives 90.01% and must fail the 95% rate (``make agents-36-bad``). The
+four extra entries add about 1.4% of cells (61,741 synthesized at 1.000 ns, against 62,032 for the
+900 MHz RTL at 1.111 ns, whose synthesis mapped more of the logic to larger cells).
+
+Hold at FF, SLVT and leakage move the other way. A faster clock needs more low-threshold cells,
+whose clock-to-output at FF is shorter, so hold at FF has less room; the hold margin of the flow is
+the same at both grades. Synthesis at 1.000 ns mapped 4.1% of cells to SLVT and 6.3% to LVT
+(3.9% and 4.9% at 1.111 ns), well inside the 28% cap. Leakage depends on the cells and not on the
+clock, while switching power grows with it, so the disarmed-idle ratio, leakage over full-load
+power, falls a little at 1 GHz for the same cells. The SRAM loads of the specification scale with
+the clock: 3.33 and 4.44 mW at 1 GHz (``signoff/dte_1g.limits.toml``; Design review SG-5).
+
+The slot
+~~~~~~~~
+
+The 900 MHz flow sizes its core from the netlist. The 1 GHz flow takes the 1.x outline as it stands
+(core 278.100 x 186.840 um at a margin of 2.16 um, die 282.42 x 191.16 um), after checking that it
+holds the macros on whole rows and sites, and ``signoff/dte_1g.toml`` keeps ``ports``, ``pins``,
+``pin_order`` and ``outline`` with ``[frozen]`` against the routed ``dte_fix`` layout, the slot that
+both grades share (Design review SG-3). The starting utilization in that outline is 52.1%, within
+the floorplan check's band around 52%; the cells fit with no change of the outline.
+
+Scan enable at speed
+~~~~~~~~~~~~~~~~~~~~
+
+The 900 MHz flow times ``scan_en`` as a free core input, so that shift paths get hold repair. At
+1 GHz that reads ``scan_en`` paths 49 to 75 ps short (Design review SG-4), paths that sign-off never
+times at speed: it holds ``scan_en`` at 0 in ``func`` and bounds it at 1.0 ns in ``shift``. The 1 GHz
+flow therefore times ``scan_en`` as the shift mode does (``SCAN_EN_FREE=bound`` in
+``constraints/dte_func.sdc``: ``set_max_delay 1000`` from the pin with no hold relation), and repair
+spends nothing on shift paths at speed. Hold on the shift paths is still repaired, since the scan
+data inputs keep their port budgets, and sign-off times both modes.
+
+Paths read at placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``1g`` netlist placed in the 1.x outline, at SS with scan flops, clock gates, 5% late derate and
+35 ps uncertainty, ideal clocks (``build/1g/pnr/reports/place.rpt``, run G1): 34 endpoints fail,
+worst -51.4 ps, total -414 ps, all on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 40
+
+   * - Cone
+     - Endpoints
+     - Worst (ps)
+     - Decision
+   * - ``u_copy.queue_count`` (copy buffer's queue count)
+     - 1
+     - -51.4
+     - drive and flavour in the flow's repair; no fence (the cone lies beside the buffer macros)
+   * - ``u_issue.free_slots`` (slot count of the issue unit)
+     - 3
+     - -48.8
+     - the same
+   * - ``u_claim.queue_wait``, ``queue_page``, ``found_ready`` (claim queue)
+     - 29
+     - -24.8
+     - the same; room kept beside the claim logic for the final revision's ECO
+   * - ``g_bank[1].u_bank.found_page`` (bank find-first)
+     - 1
+     - -2.3
+     - the same; the banks keep their channels
+
+The 900 MHz base missed by 54.0 ps at the same stage (2 endpoints) and closed after the tree, so none of these
+needed a fence, a macro move or an RTL change. The final revision's patched RTL, synthesized at
+1.000 ns and placed in the same outline as a trial (``build/eco_1g/place_probe``), met setup at
+placement with +15.9 ps; its cost lies in the ECO, where the tree and the placement are frozen.
+The routed ``1g`` closed setup at SS with +21.6 ps in the flow's timing, and sign-off's timing of
+the layout before recovery read +34.8 ps setup and +0.9 ps hold (run G1). Three markers of the
+router at the pin edge of buffer macro 4 (M5 end of line) stayed after the reroute rounds; the
+grade's closing calls take out the nets of the markers alone and route them again, which left none.
+
+The ECO at 1 GHz
+~~~~~~~~~~~~~~~~
+
+``eco_1g`` is the final revision with the 1.1 fix as an ECO on the routed ``1g`` database, taken
+before its recovery, so that the claim-queue paths find the base cells at their routed flavours
+(Design review SG-1). The first attempt, with base cells held as at 900 MHz, repaired the new cells
+only and left -82.0 ps on 22 endpoints (``u_claim.queue_wait``, through RVT base cells of
+``u_issue.record_page``). The second lets the ECO change the flavour of base cells on the failing
+paths in place (same footprint and pins, no move): flops, the inverters behind them, port buffers
+and logic step one flavour faster, up to four passes, while clock, synchronizer and hold cells keep
+their masters. It added 110 cells (103 from the patch, the rest repair), removed 6, moved none,
+swapped 102 base cells in place, and closed setup at SS with +12.1 ps in the flow's timing (runs
+G1 and G2). Equivalence with the patched RTL, the clock tree and ``[frozen]`` against the ``1g``
+database are checked as for the 900 MHz final revisions.
+
+Recovery at 1 GHz
+~~~~~~~~~~~~~~~~~
+
+The 1.2 leakage recovery is the last stage of both revisions. Its guard band is derived on this
+grade's own layouts before recovery: the flow's endpoint slack at SS against sign-off's of the same
+layouts (``make guard-band-1g``) reads up to 10.3 ps more in the flow, so the band must be at least
+11 ps; the grade keeps 25 ps (``recover_guard_1g``), as at 900 MHz. At 1 GHz the first attempt of
+the recovery stopped at the 60 ps window with 29 endpoints below their floor and no swapped cell
+found on their paths (``g_bank[5]`` RAM write data at -6.1 ps). The swap record is keyed by the
+database's names, which escape brackets, and the timer's names are not: a swapped flop such as
+``g_bank[5].u_bank.scan_bit_valid_q`` never explained its own path. The grade escapes the names
+(``recover_db_names``) and, where nothing else explains a path, looks three gates behind the side
+inputs of its gates (``recover_side_depth``). At 900 MHz both stay off, so the 1.2 revisions rebuild
+as released; there the loop settled all the same, by stepping back other cells of the same paths.
+With both, the recovery swapped 7,260 cells of ``1g`` and 7,290 of ``eco_1g`` and took leakage at
+SS from 311.0 to 159.6 uW (48.7% less) and from 314.4 to 161.6 uW (48.6% less).
+
 Verification
 ------------
 
