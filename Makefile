@@ -212,7 +212,16 @@ DOC_TABLES := $(CLOCK_BASE_DIR)/clock_table.rst:doc/generated/clock_base.rst \
   build/eco_lp/power/seed_2/power_table.rst:doc/generated/power_eco_lp_seed_2.rst \
   build/lp/leakage/leakage_table.rst:doc/generated/leakage_lp.rst \
   build/eco_lp/leakage/leakage_table.rst:doc/generated/leakage_eco_lp.rst \
-  build/lp/guard_band.rst:doc/generated/guard_band.rst
+  build/lp/guard_band.rst:doc/generated/guard_band.rst \
+  build/clock/1g_lp/clock_table.rst:doc/generated/clock_1g_lp.rst \
+  build/clock/eco_1g_lp/clock_table.rst:doc/generated/clock_eco_1g_lp.rst \
+  build/1g_lp/power/power_table.rst:doc/generated/power_1g_lp.rst \
+  build/eco_1g_lp/power/power_table.rst:doc/generated/power_eco_1g_lp.rst \
+  build/1g_lp/power/seed_2/power_table.rst:doc/generated/power_1g_lp_seed_2.rst \
+  build/eco_1g_lp/power/seed_2/power_table.rst:doc/generated/power_eco_1g_lp_seed_2.rst \
+  build/1g_lp/leakage/leakage_table.rst:doc/generated/leakage_1g_lp.rst \
+  build/eco_1g_lp/leakage/leakage_table.rst:doc/generated/leakage_eco_1g_lp.rst \
+  build/1g_lp/guard_band.rst:doc/generated/guard_band_1g.rst
 
 .PHONY: doc-tables
 
