@@ -26,6 +26,34 @@ dte,setup_slack_ns,0.046298
 dte,synth_cells,62032
 dte,timed_endpoints,53948
 dte,wire_length_um,635464
+dte_1g,bench_copy_rate_pct,100
+dte_1g,bench_cycles,47227
+dte_1g,bench_final_copy_rate_pct,100
+dte_1g,bench_final_restart_copy_rate_pct,99.36
+dte_1g,bench_final_restart_interval_cycles,2048
+dte_1g,bench_final_restart_net_rate_pct,99.36
+dte_1g,bench_idle_end_ns,1825
+dte_1g,bench_idle_start_ns,25.1
+dte_1g,bench_load_end_ns,23426
+dte_1g,bench_load_start_ns,3426.1
+dte_1g,bench_log_rate_pct,100
+dte_1g,bench_one_bank_log_rate_pct,98
+dte_1g,bench_out_of_range_miscount,0
+dte_1g,bench_pass0_copy_rate_pct,100
+dte_1g,bench_stride_log_rate_pct,100
+dte_1g,cell_area_um2,9261.06
+dte_1g,core_area_um2,51960.2
+dte_1g,die_area_um2,53987.4
+dte_1g,excepted_endpoints,19700
+dte_1g,exceptions,9
+dte_1g,hold_slack_ns,0.013429
+dte_1g,max_delays_ns,1
+dte_1g,period_ns,1
+dte_1g,power_mw,173.547
+dte_1g,setup_slack_ns,0.025476
+dte_1g,synth_cells,61741
+dte_1g,timed_endpoints,54768
+dte_1g,wire_length_um,674391
 dte_eco,bench_copy_rate_pct,100
 dte_eco,bench_cycles,47228
 dte_eco,bench_final_copy_rate_pct,96.94
