@@ -82,6 +82,35 @@ dte_eco,setup_slack_ns,0.041976
 dte_eco,synth_cells,60856
 dte_eco,timed_endpoints,53953
 dte_eco,wire_length_um,641010
+dte_eco_1g,bench_copy_rate_pct,100
+dte_eco_1g,bench_cycles,47227
+dte_eco_1g,bench_final_copy_rate_pct,96.94
+dte_eco_1g,bench_final_restart_copy_rate_pct,95.84
+dte_eco_1g,bench_final_restart_interval_cycles,2048
+dte_eco_1g,bench_final_restart_net_rate_pct,87.69
+dte_eco_1g,bench_idle_end_ns,1825
+dte_eco_1g,bench_idle_start_ns,25.1
+dte_eco_1g,bench_load_end_ns,23426
+dte_eco_1g,bench_load_start_ns,3426.1
+dte_eco_1g,bench_log_rate_pct,100
+dte_eco_1g,bench_one_bank_log_rate_pct,98
+dte_eco_1g,bench_out_of_range_miscount,0
+dte_eco_1g,bench_pass0_copy_rate_pct,100
+dte_eco_1g,bench_stride_log_rate_pct,100
+dte_eco_1g,cell_area_um2,9272.91
+dte_eco_1g,core_area_um2,51960.2
+dte_eco_1g,die_area_um2,53987.4
+dte_eco_1g,eco_cells_added_or_moved,120
+dte_eco_1g,excepted_endpoints,19702
+dte_eco_1g,exceptions,9
+dte_eco_1g,hold_slack_ns,0.013927
+dte_eco_1g,max_delays_ns,1
+dte_eco_1g,period_ns,1
+dte_eco_1g,power_mw,173.571
+dte_eco_1g,setup_slack_ns,0.025475
+dte_eco_1g,synth_cells,63129
+dte_eco_1g,timed_endpoints,54773
+dte_eco_1g,wire_length_um,678119
 dte_eco_fix,bench_copy_rate_pct,100
 dte_eco_fix,bench_cycles,47228
 dte_eco_fix,bench_final_copy_rate_pct,96.94
