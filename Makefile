@@ -79,9 +79,10 @@ equivalence-place: $(PNR_DIR)/4_place.v
 # revision an ECO on the final one, eco_1g an ECO on 1g, and the 1.2 and 1.3 revisions leakage
 # recoveries on their start layouts. Independent revisions run side by side in SIGNOFF_STREAMS make
 # jobs, each layout step before the steps that read its database. Every part runs (make -k), each
-# writes its log to build/signoff/logs, and the target fails if one failed.
+# writes its log to build/signoff/logs, and the target fails if one failed. Each sign-off command
+# holds about 10 GB at its peak, so two streams fit a 47 GB machine (three ran out of memory in S15).
 SIGNOFF_OPTIONS ?=
-SIGNOFF_STREAMS ?= 3
+SIGNOFF_STREAMS ?= 2
 SIGNOFF_LOG_DIR := build/signoff/logs
 SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-table power-idle-bad slvt outline clock-table clock-table-bad
 SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \

@@ -1410,6 +1410,19 @@ as released; there the loop settled all the same, by stepping back other cells o
 With both, the recovery swapped 7,260 cells of ``1g`` and 7,290 of ``eco_1g`` and took leakage at
 SS from 311.0 to 159.6 uW (48.7% less) and from 314.4 to 161.6 uW (48.6% less).
 
+Results at 1 GHz
+~~~~~~~~~~~~~~~~
+
+Sign-off of the layouts of record (run S15, the clean ``make signoff``; release runs S16): setup at
+SS +25.5 ps in both 1.3 revisions (+24.3 ps on the first layouts, run G3), hold +13.4 and +13.9 ps
+at FF, shift setup +99.4 ps, no endpoint within 10 ps of zero at SS and 156 and 157 within 35 ps
+(none in 1.1 at 900 MHz, 35 in 1.2). The cells did not outgrow the slot: 70,120 and 70,234 routed,
+55.0% of the core at the end, against 70,243 and 70,351 in 1.1. SLVT is 1.32% and 1.34% of cells
+after recovery (4.1% from synthesis), leakage at SS 179.8 and 181.2 uW against 165.5 and 168.4 in
+1.2, and cell power at full load 19.65 mW at TT (17.95 in 1.2), so the disarmed-idle ratio under
+traffic is 5.06% at SS, near the 1.2 figure of 4.97%. The README's targets table gives every
+figure beside those of the 1.2 pair.
+
 Verification
 ------------
 
