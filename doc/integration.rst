@@ -116,6 +116,16 @@ routing need no change. They differ in these points:
   switch about 11% more at full load, and leak about as much as the 1.2 revisions after the grade's
   own recovery.
 
+The clock tree and power tables of both 1.3 revisions (run S15):
+
+.. include:: generated/clock_1g_lp.rst
+
+.. include:: generated/clock_eco_1g_lp.rst
+
+.. include:: generated/power_1g_lp.rst
+
+.. include:: generated/power_eco_1g_lp.rst
+
 ``make 1g-final`` and ``make eco_1g-final`` build the grade's databases before recovery (the second
 on the first), and ``make 1g_lp-final`` and ``make eco_1g_lp-final`` the recovered ones.
 

@@ -1423,6 +1423,14 @@ after recovery (4.1% from synthesis), leakage at SS 179.8 and 181.2 uW against 1
 traffic is 5.06% at SS, near the 1.2 figure of 4.97%. The README's targets table gives every
 figure beside those of the 1.2 pair.
 
+Leakage by class of both 1.3 revisions and the grade's guard band (run S15, ``make doc-tables``):
+
+.. include:: generated/leakage_1g_lp.rst
+
+.. include:: generated/leakage_eco_1g_lp.rst
+
+.. include:: generated/guard_band_1g.rst
+
 Verification
 ------------
 
