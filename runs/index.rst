@@ -43,7 +43,7 @@ S12 ae999df        make signoff, stopped     +30.1 (lp)   0            +11.4    
 S13 0831c72        clean make signoff, six   +30.1 (lp)   0            +11.4        none     0          70,243       9,282.2
 S14 0831c72        release 1.2, lp PASS      +30.1        0            +11.5        none     0          70,243       9,282.2
 S14 0831c72        release 1.2, eco_lp PASS  +30.1        0            +11.4        none     0          70,351       9,293.5
-G1  52d8d08        1g placement (own pins)   -51.4 (ideal) -414.1      not run      not run  not run    74,275       9,133.2
+G1  52d8d08        1g place, own pins, ideal -51.4        -414.1       not run      not run  not run    74,275       9,133.2
 G1  52d8d08        1g final (own pins)       +21.6 (flow) 0            +4.0 (FF)    none     0 markers  69,683       9,248.9
 G1  ecdc925        1g final (slot pins)      +26.5 (flow) 0            +13.0 (FF)   none     0 markers  70,120       9,261.1
 G2  ecdc925        eco_1g ECO, swaps         +26.4 (flow) 0            +13.4 (FF)   none     0 markers  70,234       9,272.9
@@ -52,6 +52,7 @@ G3  17df553        sign-off, dte_1g (FAIL)   +24.3        0            +1.0     
 S15 2731daa        make signoff, dte_1g      +25.5        0            +13.4        none     0          70,120       9,261.1
 S15 2731daa        same, dte_eco_1g          +25.5        0            +13.9        none     0          70,234       9,272.9
 S16 94d6e06        release 1.3, dte_1g PASS  +25.5        0            +13.4        none     0          70,120       9,261.1
+S16 94d6e06        release 1.3, eco_1g PASS  +25.5        0            +13.9        none     0          70,234       9,272.9
 === ============== ========================= ============ ============ ============ ======== ========== ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,

@@ -85,7 +85,8 @@ Idle under traffic / quiet, SS (TT)          5.06% / 4.95% (3.60% /       5.07% 
 Nets unknown over half a window              0                            0
 IR drop, worst rail                          0.83%                        0.83%
 core_clk insertion at SS, skew               241.3 to 261.0 ps, 19.7 ps   241.3 to 261.0 ps, 19.7 ps
-Mutants (all / control)                      30 of 30, 20 of 20           in S16
+Mutants (all / control)                      30 of 30, 20 of 20           28 of 30, 18 of 20 (S16,
+                                                                          bench alone)
 ============================================ ============================ ============================
 
 The 900 MHz revisions' figures equal those of S13 in every row that S15 reached.
