@@ -49,6 +49,7 @@ G1  ecdc925        1g final (slot pins)      +26.5 (flow) 0            +13.0 (FF
 G2  ecdc925        eco_1g ECO, swaps         +26.4 (flow) 0            +13.4 (FF)   none     0 markers  70,234       9,272.9
 G3  17df553        sign-off, dte_eco_1g      +24.3        0            +1.0         none     0          69,787       9,260.1
 G3  17df553        sign-off, dte_1g (FAIL)   +24.3        0            +1.0         none     0          69,683       9,248.9
+S15 2731daa        make signoff, 8, PASS 7   +25.5 (1g)   0            +11.4        none     0          70,120       9,261.1
 S15 2731daa        make signoff, dte_1g      +25.5        0            +13.4        none     0          70,120       9,261.1
 S15 2731daa        same, dte_eco_1g          +25.5        0            +13.9        none     0          70,234       9,272.9
 S16 94d6e06        release 1.3, dte_1g PASS  +25.5        0            +13.4        none     0          70,120       9,261.1

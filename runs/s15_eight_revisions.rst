@@ -20,7 +20,7 @@ and the 900 MHz sign-off figures equal those of S13.
 Memory
 ------
 
-Three sign-off runs side by side exceeded the machine's 47 GB twice: the kernel killed the sign-off
+Three sign-off runs side by side exceeded the machine's 47 GB: the kernel killed the sign-off
 command of ``dte_eco`` (at 990 s, while ``make ci`` also ran) and of ``dte_1g`` (after 1,200 s). Each
 sign-off command holds about 10 GB of its own at its peak, besides its timing runs. In both steps
 every project check had run and passed; only the command's verdict was missing. The top make was
@@ -37,7 +37,8 @@ a watcher that paused the youngest sign-off run while less than 7 GB was free (i
   run (S16) runs both checks again;
 - ``make lp-checks``: every project check passed, and the sign-off command ran out of memory
   (a third time, with the watcher on); it was run again, two at a time: PASS;
-- ``make eco_lp-checks`` and the sign-off command of ``dte_eco`` again, two at a time;
+- ``make eco_lp-checks``: every project check passed, PASS; the sign-off command of ``dte_eco``
+  again: PASS;
 - ``make guard-band`` (derived 25 ps, the recovery uses 25) and ``make guard-band-1g`` (derived
   11 ps from up to 11.0 ps of excess, the grade uses 25).
 
@@ -55,7 +56,8 @@ Verdicts
    SIGNOFF PASS dte_lp: 30 passed; not applicable: lock, antenna, levels, faults
    SIGNOFF PASS dte_1g: 29 passed; not applicable: lock, antenna, levels, faults, record
    SIGNOFF FAIL dte_eco_1g (not signed off): 27 passed; failed: mutants, rtl; not applicable: lock, antenna, levels, faults, record
-   (dte_eco and dte_eco_lp: running again, see below)
+   SIGNOFF PASS dte_eco_lp: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS dte_eco: 30 passed; not applicable: lock, antenna, levels, faults (second run)
 
 Every project check passed on every layout that it reached: scan shift through all 16 chains,
 four-state reset in 5 cases, equivalence with the patched RTL (and with the start netlist for the
@@ -89,4 +91,5 @@ Mutants (all / control)                      30 of 30, 20 of 20           28 of 
                                                                           bench alone)
 ============================================ ============================ ============================
 
-The 900 MHz revisions' figures equal those of S13 in every row that S15 reached.
+The 900 MHz revisions' sign-off figures equal those of S13, and so do their clock, power and
+leakage tables (``make doc-tables`` from S15 left the committed tables unchanged).
