@@ -80,9 +80,11 @@ equivalence-place: $(PNR_DIR)/4_place.v
 # recoveries on their start layouts. Independent revisions run side by side in SIGNOFF_STREAMS make
 # jobs, each layout step before the steps that read its database. Every part runs (make -k), each
 # writes its log to build/signoff/logs, and the target fails if one failed. Each sign-off command
-# holds about 10 GB at its peak, so two streams fit a 47 GB machine (three ran out of memory in S15).
+# holds about 10 GB at its peak with 4 jobs, so two streams of 4 jobs fit a 47 GB machine (three
+# ran out of memory in S15) and leave cores for the layout steps beside them.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STREAMS ?= 2
+SIGNOFF_STREAM_JOBS ?= 4
 SIGNOFF_LOG_DIR := build/signoff/logs
 SIGNOFF_SCRIPTS := scan-shift reset-x-netlist power-table power-idle-bad slvt outline clock-table clock-table-bad
 SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
@@ -187,7 +189,7 @@ signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
 	mkdir -p $(SIGNOFF_LOG_DIR)
 	status=0; \
-	$(MAKE) -k -j $(SIGNOFF_STREAMS) signoff-all || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_STREAMS) signoff-all SIGNOFF_JOBS=$(SIGNOFF_STREAM_JOBS) || status=1; \
 	grep -h '^SIGNOFF \(PASS\|FAIL\)' $(SIGNOFF_LOG_DIR)/signoff-checks-*.log || true; \
 	grep -h '^check .* failed$$\|failed$$' $(SIGNOFF_LOG_DIR)/*.log || true; \
 	grep -h '^guard band:' $(SIGNOFF_LOG_DIR)/signoff-guard-band*.log || true; \
