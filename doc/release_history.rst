@@ -4,7 +4,7 @@ Release history
 The README gives the revisions to hand off now. This document keeps what it said at release 1.2
 (commit a876bc2): the status of the six 900 MHz revisions, their targets table with every figure and
 its run, and the notes of releases 1.0, 1.1 and 1.2. The 1.0, 1.1 and 1.2 revisions stay as
-delivered and rebuild exactly; run S15 rebuilt all six with figures equal to these (``runs/``).
+delivered and rebuild exactly; runs S15 and S17 rebuilt all six with figures equal to these (``runs/``).
 
 Status at release 1.2
 ---------------------

@@ -1413,7 +1413,8 @@ SS from 311.0 to 159.6 uW (48.7% less) and from 314.4 to 161.6 uW (48.6% less).
 Results at 1 GHz
 ~~~~~~~~~~~~~~~~
 
-Sign-off of the layouts of record (run S15, the clean ``make signoff``; release runs S16): setup at
+Sign-off of the layouts of record (run S15, the clean ``make signoff``; release runs S16; run S17,
+one uninterrupted ``make signoff``, and its release runs S18 gave the same figures): setup at
 SS +25.5 ps in both 1.3 revisions (+24.3 ps on the first layouts, run G3), hold +13.4 and +13.9 ps
 at FF, shift setup +99.4 ps, no endpoint within 10 ps of zero at SS and 156 and 157 within 35 ps
 (none in 1.1 at 900 MHz, 35 in 1.2). The cells did not outgrow the slot: 70,120 and 70,234 routed,

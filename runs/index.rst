@@ -54,13 +54,18 @@ S15 2731daa        make signoff, dte_1g      +25.5        0            +13.4    
 S15 2731daa        same, dte_eco_1g          +25.5        0            +13.9        none     0          70,234       9,272.9
 S16 94d6e06        release 1.3, dte_1g PASS  +25.5        0            +13.4        none     0          70,120       9,261.1
 S16 94d6e06        release 1.3, eco_1g PASS  +25.5        0            +13.9        none     0          70,234       9,272.9
+S17 9aad44a        make signoff, 8 PASS      +25.5 (1g)   0            +11.4        none     0          70,120       9,261.1
+S17 9aad44a        same call, dte_1g         +25.5        0            +13.4        none     0          70,120       9,261.1
+S17 9aad44a        same call, dte_eco_1g     +25.5        0            +13.9        none     0          70,234       9,272.9
+S18 9aad44a        release 1.3, dte_1g PASS  +25.5        0            +13.4        none     0          70,120       9,261.1
+S18 9aad44a        release 1.3, eco_1g PASS  +25.5        0            +13.9        none     0          70,234       9,272.9
 === ============== ========================= ============ ============ ============ ======== ========== ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,
 ``p4_place.rst``, ``r1_route.rst``, ``s1_signoff.rst``, ``s2_signoff.rst``, ``r2_grid.rst``,
 ``r3_pin_access.rst``, ``s3_signoff.rst``, ``s4_signoff.rst``, ``s5_bench.rst``, ``s6_release.rst``, ``e1_eco.rst``, ``s7_closing.rst``, ``s8_release.rst``, ``s9_in_flight.rst``, ``w1_idle_traffic.rst``, ``f1_fix_layouts.rst``, ``d1_fix_record.rst``, ``s10_four_revisions.rst``, ``s11_release.rst``, ``l1_recovery.rst``,
 ``s12_stopped.rst``, ``s13_six_revisions.rst``, ``s14_release.rst``, ``g1_layout_1g.rst``,
-``g2_eco_1g.rst``, ``g3_recovery_1g.rst``, ``s15_eight_revisions.rst``, ``s16_release.rst``. The commit is the one whose RTL and
+``g2_eco_1g.rst``, ``g3_recovery_1g.rst``, ``s15_eight_revisions.rst``, ``s16_release.rst``, ``s17_eight_revisions.rst``, ``s18_release.rst``. The commit is the one whose RTL and
 flow made the run (P1 to P3 ran on scripts under development, P4 on the RTL of dc07aad with the flow of b33c68e). R1's WNS is ``core_clk`` after extraction; the one flow-only
 path from ``scan_en`` into ``cxl_clk`` misses by 0.4 ps there, and sign-off, which holds ``scan_en``
 at 0 in the functional mode, reads +108.4 ps. Overflow counts tracks over the global router's
