@@ -27,10 +27,16 @@ foreach lib $opt(LIBS) {
 # Barred cells
 # DFFHQx4 and the other flops below have no scan twin, so the scan swap (DFFHQN to SDFH) could not
 # reach them. The fractional drives are barred as in the platform's own flow.
-set_dont_use {
-    DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R DFFLQN*_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
-    DHLx*_ASAP7_75t_R DLLx*_ASAP7_75t_R SDF*_ASAP7_75t_R
-    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+# A metal-only change maps onto the spare cells' masters alone (USE_ONLY), every other cell barred.
+if {[info exists opt(USE_ONLY)] && $opt(USE_ONLY) ne {}} {
+    set_dont_use *
+    unset_dont_use $opt(USE_ONLY)
+} else {
+    set_dont_use {
+        DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R DFFLQN*_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
+        DHLx*_ASAP7_75t_R DLLx*_ASAP7_75t_R SDF*_ASAP7_75t_R
+        *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    }
 }
 
 # Layout estimate

@@ -25,6 +25,9 @@ SLOW_LIBS += $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 SYN_DIR := build/syn
 SYN_PARAMS ?=
 SYN_LEAK_PRICE ?= 0.04
+# Masters that a metal-only change may use; empty for a full synthesis
+SYN_USE_ONLY ?=
+SYN_TOP ?= dte_top
 # Constraints of synthesis: the functional mode of the grade
 SYN_SDC ?= constraints/dte_func.sdc
 
@@ -32,6 +35,7 @@ define run_synthesis
 	mkdir -p $(1)
 	$(SYNTH) tools/synth.tcl PLATFORM=$(PLATFORM_DIR) OUT=$(1) THREADS=$(TOOL_THREADS) \
 	  "LIBS=$(SLOW_LIBS)" "RTL=$(RTL_FILES)" "PARAMS=$(2)" LEAK_PRICE=$(SYN_LEAK_PRICE) SDC=$(SYN_SDC) \
+	  "USE_ONLY=$(SYN_USE_ONLY)" TOP=$(SYN_TOP) \
 	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(1)/synth.log || true
 	cat $(1)/counts.txt
