@@ -81,13 +81,28 @@ proc guard_constrained {} {
       lappend untimed $name
     }
   }
+  # A spare flop's data input is tied, so it has no clocked arrival. Those are counted apart as a
+  # class; any other endpoint without a path still stops the run.
+  set spare_inputs 0
+  set others {}
   foreach name $untimed {
+    set inst_name [file dirname $name]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {[string match $::spare_prefix* $inst_name] && [file tail $name] eq "D" && $inst ne "NULL"
+        && [regexp {^SDF} [[$inst getMaster] getName]]} {
+      incr spare_inputs
+    } else {
+      lappend others $name
+    }
+  }
+  puts "guard: $spare_inputs spare flops' data inputs without a clocked arrival, counted apart"
+  foreach name $others {
     puts "unconstrained endpoint: $name"
   }
-  if {$untimed ne {}} {
-    error "[llength $untimed] endpoints are unconstrained, such as [lrange $untimed 0 4]"
+  if {$others ne {}} {
+    error "[llength $others] endpoints are unconstrained, such as [lrange $others 0 4]"
   }
-  puts "guard: no unconstrained endpoint ([expr {[llength $listed] - $unread}] timed by set_max_delay alone, $unread unread inputs)"
+  puts "guard: no unconstrained endpoint ([expr {[llength $listed] - $unread - $spare_inputs}] timed by set_max_delay alone, $unread unread inputs)"
 }
 
 # Track positions of a layer along one axis, looked up once

@@ -90,6 +90,31 @@ for {set round 1} {$round <= $reroute_rounds} {incr round} {
 for {set call 1} {$call <= $route_closing_calls} {incr call} {
   lassign [route_markers] marker_nets boxes
   if {[llength $boxes] == 0} break
+  # With route_closing_wires, nets whose wires pass through a marker's window go too: a knot
+  # between wires that only pass by stays when its own nets alone are routed again.
+  if {$route_closing_wires} {
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+      $itr begin [$net getWire]
+      set hit 0
+      while {!$hit && [$itr next $shape]} {
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 - $reroute_window && [$shape xMin] <= $x1 + $reroute_window \
+              && [$shape yMax] >= $y0 - $reroute_window && [$shape yMin] <= $y1 + $reroute_window} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} {
+        lappend marker_nets [$net getName]
+      }
+    }
+    set marker_nets [lsort -unique $marker_nets]
+  }
   set rerouted 0
   foreach name $marker_nets {
     set net [$block findNet $name]

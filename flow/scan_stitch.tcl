@@ -44,6 +44,10 @@ proc source_port {net} {
   return ""
 }
 
+if {$spares} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Scan flops by clock domain
 set flops {}
 foreach inst [$block getInsts] {
@@ -223,7 +227,7 @@ close $record
 
 # Ties and nets left without a load
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+  if {![regexp {^TIE} [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set loads 0

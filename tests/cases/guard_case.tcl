@@ -9,6 +9,28 @@ switch $::env(GUARD) {
     guard_read_sdc $::env(CASE_SDC)
     guard_constrained
   }
+  constrained_spares {
+    # A spare flop and a register of the design each lose their data input: only the register's
+    # may stop the guard.
+    foreach lib [concat $libs $macro_libs] { read_liberty $lib }
+    read_db $results/4_place.odb
+    guard_read_sdc $::env(CASE_SDC)
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+      set spare [string match $spare_prefix* [$inst getName]]
+      if {$spare && ![info exists spare_flop]} {
+        set spare_flop $inst
+      } elseif {!$spare && ![info exists design_flop] && [string match u_issue.* [$inst getName]]} {
+        set design_flop $inst
+      }
+    }
+    foreach inst [list $spare_flop $design_flop] {
+      puts "case: [$inst getName]/D left open"
+      [$inst findITerm D] disconnect
+    }
+    guard_constrained
+  }
   unmatched {
     foreach lib [concat $libs $macro_libs] { read_liberty $lib }
     read_db $results/1_floorplan.odb
