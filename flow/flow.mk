@@ -14,9 +14,15 @@ LAYOUT_PICTURE ?= doc/figures/layout.png
 # grade bounds it as the shift mode does (constraints/dte_func.sdc). DTE_GRADE selects the grade's
 # settings in flow/settings.tcl.
 DTE_GRADE ?= 900m
+# Spare cells after the first global placement (flow/spares.tcl), with the cluster of spare/cluster.tsv
+PNR_SPARES ?= 0
+# Cells that a leakage recovery keeps for a later metal-only change (flow/eco_keep.tcl)
+PNR_RECOVER_KEEP ?=
+PNR_SPARE_FILES = $(if $(filter 1,$(PNR_SPARES)),flow/spares.tcl spare/cluster.tsv spare/budget.tsv)
 PNR_SCAN_EN ?= 1
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) SCAN_EN_FREE=$(PNR_SCAN_EN) DTE_GRADE=$(DTE_GRADE)
+  SDC_FILE=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) SCAN_EN_FREE=$(PNR_SCAN_EN) DTE_GRADE=$(DTE_GRADE) \
+  DTE_SPARES=$(PNR_SPARES) RECOVER_KEEP=$(PNR_RECOVER_KEEP)
 PNR_RUN = $(PNR_ENV) $(PNR_BATCH)
 
 # Every stage reads the settings and the guards.
@@ -50,7 +56,7 @@ $(PNR_DIR)/2_pdn.odb: $(call stamps,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FL
 $(PNR_DIR)/3_scan.odb: $(call stamps,$(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON))
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/3_scan.log flow/scan_swap.tcl
 
-$(PNR_DIR)/4_1_stitch.odb: $(call stamps,$(PNR_DIR)/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+$(PNR_DIR)/4_1_stitch.odb: $(call stamps,$(PNR_DIR)/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_SPARE_FILES))
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(PNR_DIR)/logs/4_1_stitch.log flow/scan_stitch.tcl
 
 $(PNR_DIR)/4_place.odb: $(call stamps,$(PNR_DIR)/4_1_stitch.odb flow/place.tcl $(FLOW_COMMON))
@@ -140,3 +146,13 @@ check_guards_bad: $(PNR_DIR)/1_floorplan.odb
 	grep -q "object queries in tests/cases/guard_unmatched.sdc match nothing" $(PNR_DIR)/guards/flow.log
 	test ! -e $(PNR_DIR)/guards/flow/1_floorplan.odb
 	@echo "every guard stopped its bad input"
+
+# With spares, a spare flop's open data input is counted apart, and a register's still stops the run.
+.PHONY: check_guards_spares_bad
+check_guards_spares_bad: $(PNR_DIR)/4_place.odb
+	mkdir -p $(PNR_DIR)/guards
+	! GUARD=constrained_spares CASE_SDC=$(PNR_SDC) $(GUARD_RUN) > $(PNR_DIR)/guards/constrained_spares.log 2>&1
+	grep -q "guard: 1 spare flops' data inputs without a clocked arrival, counted apart" \
+	  $(PNR_DIR)/guards/constrained_spares.log
+	grep -q "1 endpoints are unconstrained, such as .*u_issue\." $(PNR_DIR)/guards/constrained_spares.log
+	@echo "the unconstrained-endpoint guard counts spare flops apart and stops on any other endpoint"

@@ -135,6 +135,8 @@ set recover_guard 25
 # The 1 GHz grade's band, from the flow's timing against sign-off's on that grade's own layouts
 # before recovery, and at least 10 ps
 set recover_guard_1g 25
+# The spare layout's band, derived the same way on its own layout before recovery
+set recover_guard_sp 25
 # Swapped flops load the frozen tree a little differently, so hold may settle this much below the
 # repair margin
 set recover_hold_drift 1.0
@@ -160,6 +162,8 @@ set reroute_rounds 4
 set reroute_window_um 1.5
 # Calls that reroute only the nets of markers left after the rounds: the 1 GHz grade sets 2
 set route_closing_calls 0
+# Closing calls also take out the nets whose wires pass by a marker: the spare layout sets 1
+set route_closing_wires 0
 # Fill of every threshold voltage, since a gap takes the implant of its
 # neighbours
 set fill_masters {}
@@ -191,8 +195,63 @@ if {$grade eq "1g"} {
   error "settings: unknown speed grade $grade"
 }
 
+# Spare cells (DTE_SPARES=1): a base-layer set that can take the final revision as a metal-only
+# change. The layout takes the slot's outline and pins, as the 1 GHz grade does, and places spare
+# groups on a grid after the first global placement, with a cluster for the final revision beside
+# the claim queue and the issue sequencer (Specification, Release 1.4).
+set spares [expr {[info exists ::env(DTE_SPARES)] ? $::env(DTE_SPARES) : 0}]
+set spare_prefix spare_
+set spare_share 0.02
+set spare_group_masters {}
+foreach name {INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 AO22x1 SDFHx1
+              TIELOx1 TIEHIx1} {
+  lappend spare_group_masters ${name}_ASAP7_75t_R
+}
+set spare_flop_clock_port core_clk
+set spare_macro_keep_out 4.0
+set spare_cluster_file [file join [file dirname [file normalize [info script]]] .. spare cluster.tsv]
+set spare_cluster_block 4
+set spare_tie_low_master TIELOx1_ASAP7_75t_R
+# The paths that the final revision lengthens are laid out this much short of the clock, so that
+# the metal-only change, which can resize nothing, finds them fast enough (Specification, Release 1.4)
+set spare_budget_file [file join [file dirname [file normalize [info script]]] .. spare budget.tsv]
+set spare_eco_budget 200
+if {$spares} {
+  if {$grade ne "900m"} {
+    error "settings: spares are planned for the 900 MHz grade only"
+  }
+  set core_size {278.100 186.840}
+  set slot_pins [file join [file dirname [file normalize [info script]]] .. grade slot_pins.tsv]
+  set route_closing_calls 2
+  set route_closing_wires 1
+  set recover_side_depth 3
+  set recover_db_names 1
+  set recover_guard $recover_guard_sp
+}
+
 # Stage guards
 source [file join [file dirname [info script]] guards.tcl]
+
+# The ECO's budget on the spare layout: paths through the base pins that the patch reads or drives
+proc read_eco_budget {} {
+  if {!$::spares} return
+  set limit [expr {[get_property [get_clocks core_clk] period] - $::spare_eco_budget}]
+  set count 0
+  set input [open $::spare_budget_file]
+  while {[gets $input line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] kind name
+    if {$kind ne "through"} {
+      error "unreadable line in $::spare_budget_file: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} continue
+    set_max_delay $limit -through $pin
+    incr count
+  }
+  close $input
+  puts "budget: paths through $count pins of the final revision's patch timed at $limit ps"
+}
 
 # Stage start from a saved database
 proc load_stage {database} {
@@ -200,6 +259,7 @@ proc load_stage {database} {
   foreach lib [concat $::libs $::macro_libs] { read_liberty $lib }
   read_db $database
   guard_read_sdc $::sdc_file
+  read_eco_budget
   source $::rc_script
 }
 
@@ -211,6 +271,7 @@ proc load_stage_corners {database} {
   foreach lib [concat $::fast_libs $::macro_libs] { read_liberty -corner fast $lib }
   read_db $database
   guard_read_sdc $::sdc_file
+  read_eco_budget
   source $::rc_script
 }
 
@@ -220,5 +281,6 @@ proc read_tree_constraints {} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   guard_read_sdc $::sdc_file
+  read_eco_budget
   set_propagated_clock [all_clocks]
 }
