@@ -5,8 +5,10 @@ import argparse
 import re
 import sys
 
-KEPT_CLASSES = {"clock", "synchronizer"}
-CLASSES = ["clock", "synchronizer", "flop", "flop_inverter", "hold", "port", "logic"]
+KEPT_CLASSES = {"clock", "synchronizer", "spare", "eco_path"}
+CLASSES = ["clock", "synchronizer", "spare", "eco_path", "flop", "flop_inverter", "hold", "port", "logic"]
+# Spares keep their masters by name too, whatever class a recovery gave them
+SPARE_PREFIX = "spare_"
 FLAVOURS = ["SL", "L", "R"]
 FLAVOUR_PATTERN = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 
@@ -100,6 +102,8 @@ def check_swaps(cells):
             failures.append(f"{name}: {source} to {target} does not raise the threshold voltage")
         if cell_class in KEPT_CLASSES:
             failures.append(f"{name}: a {cell_class} cell is kept, and was swapped")
+        elif name.startswith(SPARE_PREFIX):
+            failures.append(f"{name}: a spare cell changed master, as a {cell_class} cell")
         counts[cell_class] = counts.get(cell_class, 0) + 1
     return failures, counts
 
@@ -205,6 +209,8 @@ def write_table(arguments, cells, counts, before, after, before_typical, after_t
               "SS after (uW)", "TT before (uW)", "TT after (uW)")
     rows = []
     for cell_class in CLASSES:
+        if cell_class in ("spare", "eco_path") and not class_cells(before, cell_class) and not class_cells(after, cell_class):
+            continue
         rows.append((cell_class.replace("_", " "), str(class_cells(before, cell_class)),
                      str(counts.get(cell_class, 0)),
                      f"{class_cells(before, cell_class, 'SL')}/{class_cells(before, cell_class, 'L')}",

@@ -132,6 +132,9 @@ recovery-check-bad:
 	$(call recovery_case,resized,after,after) > $(RECOVERY_CASE_DIR)/good.log
 	! $(call recovery_case,resized_clock,after,after) > $(RECOVERY_CASE_DIR)/clock.log
 	grep -q "FAIL recovery: clkbuf_leaf_3_core_clk: a clock cell is kept, and was swapped" $(RECOVERY_CASE_DIR)/clock.log
+	! $(call recovery_case,resized_spare,after,after) > $(RECOVERY_CASE_DIR)/spare.log
+	grep -q "FAIL recovery: spare_c3_1: a spare cell is kept, and was swapped" $(RECOVERY_CASE_DIR)/spare.log
+	grep -q "FAIL recovery: spare_g12_4: a spare cell changed master, as a logic cell" $(RECOVERY_CASE_DIR)/spare.log
 	! $(call recovery_case,resized_lower,after,after) > $(RECOVERY_CASE_DIR)/lower.log
 	grep -q "FAIL recovery: _000202_: .* does not raise the threshold voltage" $(RECOVERY_CASE_DIR)/lower.log
 	! $(call recovery_case,resized_function,after,after) > $(RECOVERY_CASE_DIR)/function.log

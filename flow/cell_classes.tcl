@@ -19,7 +19,19 @@ proc is_flop_master {master_name} {
   return [regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} $master_name]
 }
 
-# Class of every placed cell: clock, synchronizer, flop, flop_inverter, hold, port, logic. Macros
+# Cells on the paths of a later metal-only change (RECOVER_KEEP, one name a line)
+set recover_keep_cells [dict create]
+if {[info exists ::env(RECOVER_KEEP)] && $::env(RECOVER_KEEP) ne ""} {
+  set input [open $::env(RECOVER_KEEP)]
+  while {[gets $input line] >= 0} {
+    if {[string trim $line] ne ""} {
+      dict set recover_keep_cells [string trim $line] 1
+    }
+  }
+  close $input
+}
+
+# Class of every placed cell: spare, clock, synchronizer, eco_path, flop, flop_inverter, hold, port, logic. Macros
 # and physical cells (fill, taps) get none. The synchronizers are the two stages of each dte_sync,
 # found as meta_q and the q register beside it.
 proc classify_cells {} {
@@ -69,10 +81,14 @@ proc classify_cells {} {
     if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(FILLER|TAPCELL|DECAP)} $master_name]} continue
     set name [$inst getName]
 
-    if {[dict exists $clock_cells $name] || [string match ICG* $master_name]} {
+    if {[string match $::spare_prefix* $name]} {
+      set class spare
+    } elseif {[dict exists $clock_cells $name] || [string match ICG* $master_name]} {
       set class clock
     } elseif {[dict exists $sync_cells $name]} {
       set class synchronizer
+    } elseif {[dict exists $::recover_keep_cells $name]} {
+      set class eco_path
     } elseif {[is_flop_master $master_name]} {
       set class flop
     } elseif {[string match hold* $name]} {

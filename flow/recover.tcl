@@ -21,7 +21,7 @@ read_tree_constraints
 
 set block [ord::get_db_block]
 set classes [classify_cells]
-set kept_classes {clock synchronizer}
+set kept_classes {clock synchronizer spare eco_path}
 set verbose [expr {[info exists ::env(RECOVER_VERBOSE)] && $::env(RECOVER_VERBOSE)}]
 
 # Endpoint slack
