@@ -19,6 +19,17 @@ CONE_LIMIT = 40000
 COPY_LIMIT = 150
 ATTEMPTS = 12
 EXAMPLES_PER_ATTEMPT = 64
+# Registers of the base that the revised netlist cannot hold, such as spare flops (--uncompared)
+UNCOMPARED = []
+
+# Gates that mend a base net. A metal-only change has no AND or OR spare, so each becomes a NAND or
+# NOR and an inverter.
+GLUE = {
+    "full": {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R", "xor": "XOR2x1_ASAP7_75t_R",
+             "inv": "INVx1_ASAP7_75t_R"},
+    "spare": {"and": ("NAND2x1_ASAP7_75t_L", "INVx1_ASAP7_75t_L"), "or": ("NOR2x1_ASAP7_75t_L", "INVx1_ASAP7_75t_L"),
+              "xor": "XOR2x1_ASAP7_75t_L", "inv": "INVx1_ASAP7_75t_L"},
+}
 
 
 # Shared inputs
@@ -311,7 +322,8 @@ def driver_rank(model, driver):
 
 
 class Patch:
-    def __init__(self, base, revised, prefix):
+    def __init__(self, base, revised, prefix, glue_masters):
+        self.glue_masters = glue_masters
         self.base = base
         self.revised = revised
         self.prefix = prefix
@@ -322,6 +334,7 @@ class Patch:
         self.clock_peers = {}
         self.pending_flops = []
         self.glue = 0
+        self.glue_readers = set()
         self.log = []
         self.index_nets()
 
@@ -412,7 +425,11 @@ class Patch:
             if pin == driver[2]:
                 continue
             if self.revised.is_output(cell, pin):
-                raise ValueError(f"{instance.name} has a second output {pin}, which is not supported")
+                # A second output, such as a full adder's carry, comes with the copy.
+                if source not in self.realized:
+                    self.realized[source] = self.new_name(source)
+                pins[pin] = self.realized[source]
+                continue
             pins[pin] = self.realize(source, avoid)
         self.add_cell(self.new_name(instance.name), instance.master, pins)
         return created
@@ -544,10 +561,10 @@ class Patch:
         new = self.revised.values[net]
         forms = []
         if new & ~old == 0:
-            forms.append(("AND2x2_ASAP7_75t_R", lambda t: t & old == new))
+            forms.append(("and", lambda t: t & old == new))
         if old & ~new == 0:
-            forms.append(("OR2x2_ASAP7_75t_R", lambda t: t & ~old & MASK == new & ~old and t & ~new == 0))
-        forms.append(("XOR2x1_ASAP7_75t_R", lambda t: t == new ^ old))
+            forms.append(("or", lambda t: t & ~old & MASK == new & ~old and t & ~new == 0))
+        forms.append(("xor", lambda t: t == new ^ old))
         best = None
         pools = [(self.base, name, False) for name in self.base.drivers if name not in avoid] + \
                 [(self.revised, name, True) for name in self.revised.drivers]
@@ -565,17 +582,22 @@ class Patch:
         copy = self.cost(net, avoid)
         if best is None or copy <= best[0]:
             return self.realize(net, avoid), copy
-        price, master, revised, name, inverted = best
+        price, kind, revised, name, inverted = best
         second = self.realize(name, avoid) if revised else name
         if inverted:
-            second = self.glue_cell("INVx1_ASAP7_75t_R", {"A": second})
-        return self.glue_cell(master, {"A": old_net, "B": second}), price
+            second = self.glue_cell(self.glue_masters["inv"], {"A": second})
+        gate = self.glue_masters[kind]
+        if isinstance(gate, tuple):
+            inner = self.glue_cell(gate[0], {"A": old_net, "B": second})
+            self.glue_readers.add(self.base.drivers[inner][1])
+            return self.glue_cell(gate[1], {"A": inner}), price
+        return self.glue_cell(gate, {"A": old_net, "B": second}), price
 
     def substitute(self, net, replacement):
         for load in list(self.base.loads[net]):
             if load[0] != "pin":
                 raise ValueError(f"net {net} drives port or assign {load[1]}, which is not moved")
-            if load[1] == self.base.drivers.get(replacement, (None, None))[1]:
+            if load[1] == self.base.drivers.get(replacement, (None, None))[1] or load[1] in self.glue_readers:
                 continue
             self.base.connect(load[1], load[2], replacement)
 
@@ -594,6 +616,7 @@ class Patch:
     def mend(self, revised_points):
         failing = self.failing(revised_points)
         self.note(f"points differing {len(failing)}")
+        self.failing_points = sorted(failing)
         forced = self.neutralize(failing, revised_points)
         base_neutral, revised_neutral = self.cofactors(forced)
         counterpart = {}
@@ -691,7 +714,7 @@ class Patch:
             for name in list(self.base.design.instances):
                 instance = self.base.design.instances[name]
                 cell = self.base.cell(instance)
-                if cell is None or not cell.is_combinational:
+                if cell is None or not cell.is_combinational or name.startswith(tuple(UNCOMPARED) or ("\0",)):
                     continue
                 outputs = [net for pin, net in instance.pins.items() if self.base.is_output(cell, pin)]
                 if all(not self.base.loads[net] for net in outputs):
@@ -757,7 +780,8 @@ def differences(base_points, revised_points):
             raise ValueError(f"{point} of the revised netlist is not in the base")
         if base_points[point] != signature:
             changed.append(point)
-    missing = [point for point in base_points if point not in revised_points]
+    missing = [point for point in base_points if point not in revised_points
+               and not any(point.startswith(f"register {prefix}") for prefix in UNCOMPARED)]
     if missing:
         raise ValueError(f"{len(missing)} points of the base are not in the revised netlist, "
                          f"such as {missing[:3]}")
@@ -772,7 +796,13 @@ def main():
     parser.add_argument("--patch", required=True, help="patch for the layout script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--uncompared", nargs="*", default=[],
+                        help="name prefixes of base registers that are no part of the function, such as spares")
+    parser.add_argument("--changed", help="registers and ports whose function the revision changes")
+    parser.add_argument("--glue", choices=sorted(GLUE), default="full",
+                        help="masters of the gates that mend a base net: any cell, or the spare cells' types")
     options = parser.parse_args()
+    UNCOMPARED.extend(options.uncompared)
     if os.path.exists(options.patch):
         os.remove(options.patch)
 
@@ -787,8 +817,10 @@ def main():
         revised_points = revised.points()
         for net in revised.drivers:
             revised.value(net)
-        patch = Patch(base, revised, options.prefix)
+        patch = Patch(base, revised, options.prefix, GLUE[options.glue])
         patch.mend(revised_points)
+        if attempt == 1:
+            first_failing = getattr(patch, "failing_points", [])
         for point in revised_points:
             name = point.split(" ", 1)[1]
             if point.startswith("register ") and name not in base.design.instances:
@@ -831,6 +863,11 @@ def main():
     with open(options.patch, "w") as handle:
         for line in lines:
             handle.write("\t".join(line) + "\n")
+    if options.changed:
+        with open(options.changed, "w") as handle:
+            for point in first_failing:
+                kind, name = point.split(" ", 1)
+                handle.write(f"{kind}\t{patch.odb(name) if kind == 'register' else name}\n")
     print(f"{len(added)} cells added, {len(removed)} removed")
     return 0
 
