@@ -25,6 +25,8 @@ include eco/eco.mk
 include eco/fix.mk
 include eco/lp.mk
 include grade/1g.mk
+include spare/sp.mk
+include checks/masks.mk
 include checks/fix_mutants.mk
 include checks/mutant_tests.mk
 
@@ -35,7 +37,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-eco ci-fix ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco ci-fix fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad \
+ci: ci-function ci-eco ci-fix ci-sp fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad \
   mutant-tests mutant-tests-bad recovery-check-bad guard-band-bad equivalence-netlists-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan ci-1g
 
 ci-function:
@@ -154,15 +156,27 @@ signoff-layout-eco_1g_lp: | signoff-layout-eco_1g
 	$(call signoff_step,$(MAKE) eco_1g_lp-final && \
 	  $(call signoff_clock_table,$(eco_1g_lp_PNR_DIR),build/clock/eco_1g_lp,$(SIGNOFF_GRADE_1G_TABLE_ENV)))
 
+# Release 1.4: sp from the 1.1 synthesis, the patch and its kept paths, the recovery, then the
+# metal-only change on the recovered database
+signoff-layout-sp: | signoff-layout-fix signoff-layout-eco_fix
+	$(call signoff_step,$(MAKE) sp-final sp-keep sp_lp-final && \
+	  $(call signoff_clock_table,$(sp_PNR_DIR),build/clock/sp) && \
+	  $(call signoff_clock_table,build/sp_lp/pnr,build/clock/sp_lp))
+
+signoff-layout-eco_sp: | signoff-layout-sp
+	$(call signoff_step,$(MAKE) eco_sp-final eco_sp-rerouted-check && \
+	  $(call signoff_clock_table,$(eco_sp_PNR_DIR),build/clock/eco_sp))
+
 # Check steps: views, the sign-off command and the project's checks of one revision. dte_1g's
 # [frozen] check reads the routed dte_fix layout, the slot that both grades share.
-SIGNOFF_REVISIONS := base eco fix eco_fix lp eco_lp 1g_lp eco_1g_lp
+SIGNOFF_REVISIONS := eco_1g_lp 1g_lp eco_sp sp_lp base eco fix eco_fix lp eco_lp
 
 .PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-route-1g signoff-route-eco_1g \
   signoff-guard-band signoff-guard-band-1g
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval signoff-checks-$(revision): | signoff-layout-$(revision)))
 signoff-checks-1g_lp: | signoff-layout-fix
+signoff-checks-sp_lp: | signoff-layout-fix
 
 $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)): signoff-checks-%:
 	$(call signoff_step,$(MAKE) $*-checks)
@@ -180,7 +194,21 @@ signoff-guard-band: | signoff-checks-fix signoff-checks-eco_fix signoff-layout-l
 signoff-guard-band-1g: | signoff-route-1g signoff-route-eco_1g signoff-layout-1g_lp signoff-layout-eco_1g_lp
 	$(call signoff_step,$(MAKE) guard-band-1g)
 
-SIGNOFF_STEPS := $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-guard-band signoff-guard-band-1g
+signoff-route-sp: | signoff-layout-sp
+	$(call signoff_step,$(MAKE) sp-route-timing)
+
+signoff-guard-band-sp: | signoff-route-sp signoff-layout-sp
+	$(call signoff_step,$(MAKE) guard-band-sp)
+
+# The mask script on the all-layer pair of release 1.1, which must fail
+signoff-masks-bad: | signoff-layout-fix signoff-layout-eco_fix
+	$(call signoff_step,$(MAKE) masks-bad)
+
+.PHONY: signoff-layout-sp signoff-layout-eco_sp signoff-route-sp signoff-guard-band-sp signoff-masks-bad
+
+# The longest chains first (the 1 GHz and the spare revisions), so that no chain runs alone at the end
+SIGNOFF_STEPS := $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-guard-band-1g signoff-guard-band-sp \
+  signoff-guard-band signoff-masks-bad
 
 signoff-all: $(SIGNOFF_STEPS)
 
@@ -224,7 +252,13 @@ DOC_TABLES := $(CLOCK_BASE_DIR)/clock_table.rst:doc/generated/clock_base.rst \
   build/eco_1g_lp/power/seed_2/power_table.rst:doc/generated/power_eco_1g_lp_seed_2.rst \
   build/1g_lp/leakage/leakage_table.rst:doc/generated/leakage_1g_lp.rst \
   build/eco_1g_lp/leakage/leakage_table.rst:doc/generated/leakage_eco_1g_lp.rst \
-  build/1g_lp/guard_band.rst:doc/generated/guard_band_1g.rst
+  build/1g_lp/guard_band.rst:doc/generated/guard_band_1g.rst \
+  build/eco_sp/masks.txt:doc/generated/masks_eco_sp.rst \
+  build/eco_sp/spares_table.rst:doc/generated/spares_eco_sp.rst \
+  build/sp_lp/leakage/leakage_table.rst:doc/generated/leakage_sp_lp.rst \
+  build/sp_lp/power/power_table.rst:doc/generated/power_sp_lp.rst \
+  build/eco_sp/power/power_table.rst:doc/generated/power_eco_sp.rst \
+  build/sp_lp/guard_band.rst:doc/generated/guard_band_sp.rst
 
 .PHONY: doc-tables
 
