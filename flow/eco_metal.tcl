@@ -326,13 +326,20 @@ foreach inst [$block getInsts] {
 }
 
 # Nets that lost every pin go with their wires.
+set removed_nets {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     dict unset touched $name
+    lappend removed_nets $name
   }
 }
+set output [open $results/removed_nets.txt w]
+foreach name [lsort $removed_nets] {
+  puts $output $name
+}
+close $output
 
 # Wires of the touched nets come out. No clock net may be among them.
 set clock_nets {}
@@ -370,6 +377,6 @@ foreach name $removed_kept {
 }
 close $output
 puts "metal-only patch: [dict size $assigned] spares taken, [llength $removed_kept] base gates kept with tied inputs,\
-  [dict size $touched] nets touched"
+  [dict size $touched] nets touched, [llength $removed_nets] nets removed"
 
 write_def $results/6_eco_patched.def

@@ -142,7 +142,7 @@ max = 400
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 496
+max = 522
 # END spare/rerouted.py
 
 # Hand-off views

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bound of the metal-only change's rerouted nets, from the nets that its netlist change touches."""
+"""Bound of the metal-only change's rerouted nets: the nets that its netlist change touches or removes."""
 
 import argparse
 import re
@@ -17,6 +17,7 @@ def block(count):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--touched", required=True, help="nets whose pins the change moves, one a line")
+    parser.add_argument("--removed", required=True, help="nets that the change leaves without a pin, one a line")
     parser.add_argument("--config", required=True)
     parser.add_argument("--write", action="store_true", help="write the bound into the configuration")
     options = parser.parse_args()
@@ -24,6 +25,8 @@ def main():
     try:
         with open(options.touched) as handle:
             names = [line.strip() for line in handle if line.strip()]
+        with open(options.removed) as handle:
+            removed = [line.strip() for line in handle if line.strip()]
         with open(options.config) as handle:
             text = handle.read()
     except OSError as error:
@@ -37,6 +40,8 @@ def main():
     if len(found) != 1:
         print(f"FAIL rerouted: {options.config} has {len(found)} blocks of spare/rerouted.py, not one")
         return 1
+    # A removed net loses its wiring, which counts as rerouted.
+    names += removed
     wanted = block(len(names))
     if options.write:
         with open(options.config, "w") as handle:

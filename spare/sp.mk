@@ -131,10 +131,12 @@ eco_sp-layout:
 # Rerouted nets of the change against the bound in its sign-off configuration
 .PHONY: eco_sp-rerouted eco_sp-rerouted-check
 eco_sp-rerouted:
-	$(PYTHON) spare/rerouted.py --touched $(eco_sp_PNR_DIR)/touched_nets.txt --config signoff/dte_eco_sp.toml --write
+	$(PYTHON) spare/rerouted.py --touched $(eco_sp_PNR_DIR)/touched_nets.txt \
+	  --removed $(eco_sp_PNR_DIR)/removed_nets.txt --config signoff/dte_eco_sp.toml --write
 
 eco_sp-rerouted-check:
-	$(PYTHON) spare/rerouted.py --touched $(eco_sp_PNR_DIR)/touched_nets.txt --config signoff/dte_eco_sp.toml
+	$(PYTHON) spare/rerouted.py --touched $(eco_sp_PNR_DIR)/touched_nets.txt \
+	  --removed $(eco_sp_PNR_DIR)/removed_nets.txt --config signoff/dte_eco_sp.toml
 
 # The spare layout in CI: its flow through placement with the spares placed and the same stops,
 # equivalence of the placed netlist with the 1.1 RTL, its early sign-off, the floorplan and scan
