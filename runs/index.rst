@@ -59,13 +59,20 @@ S17 9aad44a        same call, dte_1g         +25.5        0            +13.4    
 S17 9aad44a        same call, dte_eco_1g     +25.5        0            +13.9        none     0          70,234       9,272.9
 S18 9aad44a        release 1.3, dte_1g PASS  +25.5        0            +13.4        none     0          70,120       9,261.1
 S18 9aad44a        release 1.3, eco_1g PASS  +25.5        0            +13.9        none     0          70,234       9,272.9
+S19 77a6492        timing of 1.3 layouts     +25.5        0            +13.4 (FF)   not run  not run    70,120       not recorded
+SP1 before 35fb596 ``sp``, first spare plan  -120.7 (ECO) -2,440       +28.1 (SS)   not run  3 markers  70,620       9,340.6
+SP2 before 35fb596 ``sp``, second plan       -168.2 (ECO) -5,228       +44.1 (SS)   not run  6 markers  71,165       9,379.8
+SP3 before 35fb596 ``sp``, budget, record    -285.7 (ECO) -4,347       +43.4 (SS)   not run  0 / 5      70,867       9,371.5
+S20 da82499        release 1.4, dte_sp PASS  +24.4        0            +11.4        none     0          70,867       9,371.5
+S20 da82499        dte_eco_sp OPEN           -255.2       -3,423       +10.4        none     5 markers  70,867       9,371.5
 === ============== ========================= ============ ============ ============ ======== ========== ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,
 ``p4_place.rst``, ``r1_route.rst``, ``s1_signoff.rst``, ``s2_signoff.rst``, ``r2_grid.rst``,
 ``r3_pin_access.rst``, ``s3_signoff.rst``, ``s4_signoff.rst``, ``s5_bench.rst``, ``s6_release.rst``, ``e1_eco.rst``, ``s7_closing.rst``, ``s8_release.rst``, ``s9_in_flight.rst``, ``w1_idle_traffic.rst``, ``f1_fix_layouts.rst``, ``d1_fix_record.rst``, ``s10_four_revisions.rst``, ``s11_release.rst``, ``l1_recovery.rst``,
 ``s12_stopped.rst``, ``s13_six_revisions.rst``, ``s14_release.rst``, ``g1_layout_1g.rst``,
-``g2_eco_1g.rst``, ``g3_recovery_1g.rst``, ``s15_eight_revisions.rst``, ``s16_release.rst``, ``s17_eight_revisions.rst``, ``s18_release.rst``. The commit is the one whose RTL and
+``g2_eco_1g.rst``, ``g3_recovery_1g.rst``, ``s15_eight_revisions.rst``, ``s16_release.rst``, ``s17_eight_revisions.rst``, ``s18_release.rst``, ``s19_paths_1g.rst``, ``sp1_spare_plans.rst``,
+``s20_spare_signoff.rst``. The commit is the one whose RTL and
 flow made the run (P1 to P3 ran on scripts under development, P4 on the RTL of dc07aad with the flow of b33c68e). R1's WNS is ``core_clk`` after extraction; the one flow-only
 path from ``scan_en`` into ``cxl_clk`` misses by 0.4 ps there, and sign-off, which holds ``scan_en``
 at 0 in the functional mode, reads +108.4 ps. Overflow counts tracks over the global router's

@@ -169,6 +169,36 @@ dte_eco_lp,setup_slack_ns,0.030144
 dte_eco_lp,synth_cells,60991
 dte_eco_lp,timed_endpoints,53953
 dte_eco_lp,wire_length_um,641459
+dte_eco_sp,bench_copy_rate_pct,100
+dte_eco_sp,bench_cycles,47228
+dte_eco_sp,bench_final_copy_rate_pct,96.94
+dte_eco_sp,bench_final_restart_copy_rate_pct,96.18
+dte_eco_sp,bench_final_restart_interval_cycles,2048
+dte_eco_sp,bench_final_restart_net_rate_pct,85.78
+dte_eco_sp,bench_idle_end_ns,2027.6
+dte_eco_sp,bench_idle_start_ns,27.8
+dte_eco_sp,bench_load_end_ns,26026.3
+dte_eco_sp,bench_load_start_ns,3806.3
+dte_eco_sp,bench_log_rate_pct,100
+dte_eco_sp,bench_one_bank_log_rate_pct,98.6
+dte_eco_sp,bench_out_of_range_miscount,0
+dte_eco_sp,bench_pass0_copy_rate_pct,100
+dte_eco_sp,bench_stride_log_rate_pct,100
+dte_eco_sp,cell_area_um2,9371.48
+dte_eco_sp,core_area_um2,51960.2
+dte_eco_sp,die_area_um2,53987.4
+dte_eco_sp,eco_cells_added_or_moved,0
+dte_eco_sp,eco_nets_rerouted,522
+dte_eco_sp,excepted_endpoints,19568
+dte_eco_sp,exceptions,9
+dte_eco_sp,hold_slack_ns,0.010414
+dte_eco_sp,max_delays_ns,1
+dte_eco_sp,period_ns,1.111
+dte_eco_sp,power_mw,157.051
+dte_eco_sp,setup_slack_ns,-0.255191
+dte_eco_sp,synth_cells,60991
+dte_eco_sp,timed_endpoints,54244
+dte_eco_sp,wire_length_um,641348
 dte_fix,bench_copy_rate_pct,100
 dte_fix,bench_cycles,47228
 dte_fix,bench_final_copy_rate_pct,100
@@ -227,3 +257,31 @@ dte_lp,setup_slack_ns,0.030144
 dte_lp,synth_cells,60847
 dte_lp,timed_endpoints,53948
 dte_lp,wire_length_um,635912
+dte_sp,bench_copy_rate_pct,100
+dte_sp,bench_cycles,47228
+dte_sp,bench_final_copy_rate_pct,100
+dte_sp,bench_final_restart_copy_rate_pct,99.42
+dte_sp,bench_final_restart_interval_cycles,2048
+dte_sp,bench_final_restart_net_rate_pct,99.42
+dte_sp,bench_idle_end_ns,2027.6
+dte_sp,bench_idle_start_ns,27.8
+dte_sp,bench_load_end_ns,26026.3
+dte_sp,bench_load_start_ns,3806.3
+dte_sp,bench_log_rate_pct,100
+dte_sp,bench_one_bank_log_rate_pct,98.6
+dte_sp,bench_out_of_range_miscount,0
+dte_sp,bench_pass0_copy_rate_pct,100
+dte_sp,bench_stride_log_rate_pct,100
+dte_sp,cell_area_um2,9371.48
+dte_sp,core_area_um2,51960.2
+dte_sp,die_area_um2,53987.4
+dte_sp,excepted_endpoints,19568
+dte_sp,exceptions,9
+dte_sp,hold_slack_ns,0.01141
+dte_sp,max_delays_ns,1
+dte_sp,period_ns,1.111
+dte_sp,power_mw,156.997
+dte_sp,setup_slack_ns,0.024438
+dte_sp,synth_cells,60847
+dte_sp,timed_endpoints,54242
+dte_sp,wire_length_um,636421
