@@ -460,3 +460,73 @@ prefix, among them one found while the grade was built.
        floor, which the recovery's rules check.
      - ``make lp-recovery-check`` and ``make eco_lp-recovery-check`` (run S15). Listed as a known
        weakness.
+
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+The plan of one base-layer set with spare cells, and the final revision as a metal-only ECO on it
+(Specification, Release 1.4), was reviewed before layout (SP for its findings), and the hazards of
+this step continue the HZ rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - serious
+     - The queue-head compare (19 XOR-type gates, seven new stages) drawn from a generic grid adds
+       60 to 115 ps of wire delay, against the 14.4 ps that the 1.0 ECO reached in the flow only by
+       resizing 22 cells and adding 13 buffers.
+     - The cluster is sized from the mapped patch and placed at the base cells that read its logic,
+       and the base-layer set is final only when the change closes.
+     - Runs SP1 to SP3 and the sign-off of ``dte_eco_sp`` (S20). Not closed: the change misses setup
+       at SS by 285.7 ps in the flow after three plans, and stands in ``signoff/pending``.
+   * - SP-2
+     - serious
+     - The recovery takes every LVT spare (open output, slack 1e9), and either stops on
+       ``dont_touch`` or swaps them to RVT, about 70 ps on the head path.
+     - Spares are a kept class of the recovery, beside the paths of the change (``eco_path``), and
+       the recovery check fails on a swapped spare by class and by name.
+     - ``make sp_lp-recovery-check`` (S20) and its bad case in ``make recovery-check-bad`` (CI).
+   * - SP-3
+     - minor
+     - Tied spare-flop data inputs stop the unconstrained-endpoint guard at placement and after the
+       tree.
+     - The guard counts spare flops' data inputs apart, and any other endpoint without a path still
+       stops the run. The timer here reads a tie as a constant, so the flow's own runs list none.
+     - CI's ``sp`` flow (``make ci-sp``) and ``make check_guards_spares_bad``, in which a spare flop
+       and a register each lose their data input and only the register stops the guard.
+   * - SP-4
+     - minor
+     - The kit has no 2:1 mux cell, so a change that needs one has no spare for it.
+     - ``AO22x1`` in every group and in the cluster, a mux with an inverted select.
+     - ``build/sp/pnr/spares.tsv`` against the placed layout; the change of record took 31 of the
+       cluster's 42 ``AO22x1`` (S20).
+   * - HZ-6
+     - serious
+     - The recovery runs before the change, so it can slow the base paths that the change will
+       lengthen, after the plan was made on them.
+     - Every gate on the paths into the changed registers and behind the base pins that the patch
+       reads keeps its routed master (``flow/eco_keep.tcl``: 3,519 cells on ``sp``).
+     - ``make sp_lp-recovery-check`` (S20): no ``eco_path`` cell swapped.
+   * - HZ-7
+     - serious
+     - A router that reroutes beside held wires also moves its neighbours and the clock trunks, so
+       the change would touch more than its own nets, and clock nets.
+     - Every held net becomes special wiring in a scratch session, the touched nets alone are
+       routed, and their wiring is spliced into the patched DEF. A clock net among the touched nets
+       stops the change.
+     - ``[frozen]`` of ``dte_eco_sp`` (``clock_tree``, ``base_layers``, M8, M9 and V8) and its
+       bound on rerouted nets, the 496 touched nets (S20). The router left 5 markers between two
+       touched nets and a held one in the cluster.
+   * - HZ-8
+     - moderate
+     - 1,834 spares leak in every state, which raises the disarmed idle ratio.
+     - Grid spares and spare flops are RVT, the cluster LVT; the leakage tables count the spares as
+       a class of their own.
+     - ``make power-table`` and the leakage table of ``dte_sp`` (S20).

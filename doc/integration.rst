@@ -129,6 +129,43 @@ The clock tree and power tables of both 1.3 revisions (run S15):
 ``make 1g-final`` and ``make eco_1g-final`` build the grade's databases before recovery (the second
 on the first), and ``make 1g_lp-final`` and ``make eco_1g_lp-final`` the recovered ones.
 
+Release 1.4 adds ``dte_sp``, the 1.1 function at 900 MHz laid out anew in the same slot with 1,834
+spare cells, so that the final revision could later be taken as a metal-only change on the same
+base layers (Specification, Release 1.4). That change, ``dte_eco_sp``, does not close: it misses
+setup at SS by 285.7 ps in the flow, and it is not signed off. Until it does, a 900 MHz stack takes
+``dte_lp`` or ``dte_eco_lp`` as before, and each of them needs base layers of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Revision
+     - Release
+     - Database to take
+     - Views
+   * - ``dte_sp``
+     - 1.4
+     - ``build/sp_lp/pnr/6_final.odb``
+     - ``views/sp/``, or ``build/sp_lp/views``
+   * - ``dte_eco_sp`` (not signed off)
+     - 1.4
+     - ``build/eco_sp/pnr/6_final.odb``
+     - ``views/final_sp/``, or ``build/eco_sp/views``
+
+``dte_sp`` has the die, core, pins, pin order and supply mesh of ``dte_fix`` (``[frozen]`` of
+``signoff/dte_sp.toml``), and its timing models are its own. ``dte_eco_sp`` keeps every base layer
+of ``dte_sp``: ``checks/masks.py`` (``make masks``) finds these layers changed between the two GDS
+files, which are the masks that the final revision would cost:
+
+.. include:: generated/masks_eco_sp.rst
+
+The spares that the change of record takes, and those left for later fixes, by type and region:
+
+.. include:: generated/spares_eco_sp.rst
+
+``make sp-final`` lays ``sp`` out, ``make sp-keep sp_lp-final`` recovers it, and
+``make eco_sp-final`` applies the change to the recovered database.
+
 Clocks
 ------
 

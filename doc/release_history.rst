@@ -398,3 +398,149 @@ Hand off a 1.2 revision: ``dte_lp`` in place of ``dte_fix`` and the base, ``dte_
   (``doc/generated``);
 - the run records L1, S13 and S14 in ``runs/``.
 
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 1 GHz grade, ``dte_1g`` and ``dte_eco_1g`` (Specification, Release 1.3). At
+release 1.3 (commit 77a6492) the README handed off the 1.2 pair at 900 MHz and the 1.3 pair at
+1 GHz, with this table. Run S17 is one uninterrupted ``make signoff`` of commit 9aad44a, whose
+figures equal those of S15 (commit 2731daa); the release runs of the 1.3 pair are S16 and S18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 14 14 14 14 8
+
+   * - Target
+     - Specification
+     - ``dte_lp`` (1.2, 900 MHz)
+     - ``dte_eco_lp`` (1.2, 900 MHz)
+     - ``dte_1g`` (1.3, 1 GHz)
+     - ``dte_eco_1g`` (1.3, 1 GHz)
+     - Run
+   * - Setup WNS at SS / TT / FF, functional mode (TNS 0 everywhere)
+     - slack >= 0 at 1.111 ns (900 MHz) or 1.000 ns (1 GHz), 5% OCV
+     - +30.1 / +229.3 / +325.5 ps
+     - +30.1 / +226.4 / +325.5 ps
+     - +25.5 / +177.9 / +249.5 ps
+     - +25.5 / +179.1 / +249.2 ps
+     - S17
+   * - Hold WNS at SS / TT / FF
+     - 8 ps uncertainty, slack >= 0
+     - +43.2 / +23.8 / +11.5 ps
+     - +42.5 / +23.7 / +11.4 ps
+     - +42.2 / +23.6 / +13.4 ps
+     - +41.8 / +24.1 / +13.9 ps
+     - S17
+   * - Shift mode at 100 MHz, setup / hold WNS at SS
+     - slack >= 0, ``scan_en`` within 1.0 ns
+     - +169.5 / +43.2 ps
+     - +169.4 / +42.5 ps
+     - +99.4 / +42.2 ps
+     - +99.4 / +41.8 ps
+     - S17
+   * - Endpoints within 10 ps / 35 ps of zero, setup at SS
+     - for the record
+     - 0 / 35
+     - 0 / 35
+     - 0 / 156
+     - 0 / 157
+     - S17 (``timing/func/SS/sta.tsv``)
+   * - Standard cells, synthesized / routed; utilization at the start
+     - about 48,000 (ceiling 96,000); about 52% at the start
+     - 60,847 / 70,243; 52.0%
+     - 60,991 / 70,351; 52.0%
+     - 61,741 / 70,120; 52.1%
+     - 63,129 / 70,234; 52.1%
+     - S17
+   * - ECO size, cells added or moved
+     - at most 400
+     - 0 (masters only; 10,192 resized)
+     - 0 (masters only; 10,135 resized)
+     - 0 (masters only; 7,480 resized)
+     - 120 on ``1g`` (112 base cells swapped in place); recovery 0
+     - S17
+   * - SLVT / LVT / RVT share of cells
+     - SLVT at most 28%
+     - 1.09% / 3.0% / 95.9%
+     - 1.15% / 3.1% / 95.7%
+     - 1.32% / 4.40% / 94.28%
+     - 1.34% / 4.46% / 94.20%
+     - S17 (``make slvt``, leakage tables)
+   * - Standard-cell leakage at SS (TT)
+     - release 1.2: at least 40% under the start figure at SS
+     - 165.49 uW (16.38), 65.8% less than ``dte_fix``
+     - 168.43 uW (16.84), 65.3% less than ``dte_eco_fix``
+     - 179.78 uW (18.48), 46.4% less than ``1g``
+     - 181.20 uW (18.65), 47.1% less than ``eco_1g``
+     - S17 (``make X-recovery-check``)
+   * - Standard-cell power at full load, TT / SS; sign-off power at TT with SRAMs
+     - for the record
+     - 17.95 / 14.38 mW; 156.81 mW
+     - 17.99 / 14.41 mW; 156.84 mW
+     - 19.65 / 15.72 mW; 173.55 mW
+     - 19.67 / 15.75 mW; 173.57 mW
+     - S17 (``make power-table``)
+   * - Disarmed-idle standard-cell power under traffic / quiet, SS (TT); nets unknown
+     - at most 15% at SS; unknown at most 2%
+     - 4.97% / 4.88% (3.46% / 3.35%); 0%
+     - 4.99% / 4.89% (3.46% / 3.35%); 0%
+     - 5.06% / 4.95% (3.60% / 3.50%); 0%; seed 2 the same
+     - 5.07% / 4.96% (3.60% / 3.49%); 0%; seed 2 the same
+     - S17 (``make power-idle``, two seeds)
+   * - Static IR drop, worst rail, full load
+     - at most 2%
+     - 0.86%
+     - 0.86%
+     - 0.83%
+     - 0.83%
+     - S17
+   * - Clock insertion at SS (core_clk) and skew
+     - for the record
+     - 223.4 to 249.1 ps, skew 25.8 ps; as ``dte_fix``
+     - 223.4 to 249.2 ps, skew 25.8 ps; as ``dte_eco_fix``
+     - 241.3 to 261.0 ps, skew 19.7 ps; as ``1g`` within 0.1 ps
+     - 241.3 to 261.0 ps, skew 19.7 ps; as ``eco_1g``
+     - S17 (``make clock-table``)
+   * - Log rate; copy rate with 32-cycle and 36-cycle agents
+     - at least 99%; at least 95%
+     - 100.0%; 100.0%; 90.01% (36 entries)
+     - 100.0%; 100.0%; not run
+     - 100.0%; 100.0%; 100.00%
+     - 100.0%; 100.0%; not run
+     - S17 bench; ``make agents-36`` and ``agents-36-bad`` (CI)
+   * - Copy rate of the final pass
+     - at least 95% (final revisions)
+     - 100.00% (base function)
+     - 96.94%
+     - 100.00% (base function)
+     - 96.94%
+     - S17, bench ``+rate=final``
+   * - Mutants caught (all / control)
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20 (28 and 18 by the bench alone)
+     - 29 of 30, 20 of 20 (28 and 18)
+     - 30 of 30, 20 of 20 with the extra benches (S17); 28 and 18 by the bench alone (S18)
+     - 29 of 30, 20 of 20 with the extra benches (S17; MT-5 survives); 28 of 30, 18 of 20 by the bench alone (S18)
+     - S17
+   * - Equivalence; scan shift; four-state reset
+     - proved; 16 chains; no unknown output
+     - proved; 16 of 16; none in 5 cases
+     - proved; 16 of 16; none in 5 cases
+     - proved; 16 of 16; none in 5 cases
+     - proved; 16 of 16; none in 5 cases
+     - S17 (``make X-equivalence``, ``scan-shift``, ``reset-x-netlist``)
+   * - DRC, routing, LVS
+     - no marker, short or open
+     - none
+     - none
+     - none
+     - none
+     - S17
+   * - Die and pins
+     - one slot: 282.42 x 191.16 um, pins of ``dte_fix``
+     - as ``dte_fix``
+     - as ``dte_fix``
+     - as ``dte_fix`` (``[frozen]`` ports, pins, pin order, outline)
+     - as ``1g`` (``[frozen]``, tree and placement too)
+     - S17

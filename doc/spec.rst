@@ -1383,32 +1383,39 @@ The ECO at 1 GHz
 
 ``eco_1g`` is the final revision with the 1.1 fix as an ECO on the routed ``1g`` database, taken
 before its recovery, so that the claim-queue paths find the base cells at their routed flavours
-(Design review SG-1). The first attempt, with base cells held as at 900 MHz, repaired the new cells
-only and left -82.0 ps on 22 endpoints (``u_claim.queue_wait``, through RVT base cells of
-``u_issue.record_page``). The second lets the ECO change the flavour of base cells on the failing
-paths in place (same footprint and pins, no move): flops, the inverters behind them, port buffers
-and logic step one flavour faster, up to four passes, while clock, synchronizer and hold cells keep
-their masters. It added 110 cells (103 from the patch, the rest repair), removed 6, moved none,
-swapped 102 base cells in place, and closed setup at SS with +12.1 ps in the flow's timing (runs
-G1 and G2). Equivalence with the patched RTL, the clock tree and ``[frozen]`` against the ``1g``
-database are checked as for the 900 MHz final revisions.
+(Design review SG-1). The first attempt, on an early ``1g`` layout whose database was later lost
+(run G2), held base cells as at 900 MHz, repaired the new cells only and left -82.0 ps on 22
+endpoints (``u_claim.queue_wait``, through RVT base cells of ``u_issue.record_page``). The second
+lets the ECO change the flavour of base cells on the failing paths in place (same footprint and
+pins, no move): flops, the inverters behind them, port buffers and logic step one flavour faster, up
+to four passes, while clock, synchronizer and hold cells keep their masters. On the ``1g`` layout of
+record, whose pins come from the slot's table, it added 120 cells (103 from the patch, the rest
+repair), removed 6, moved none, swapped 112 base cells in place in four passes, and closed setup at
+SS with +26.4 ps in the flow's timing (run G2, rebuilt unchanged in S15 and S17). On the grade's
+first ``1g`` layout, whose pins the placer had placed, the same recipe added 110 cells and swapped
+102, for +12.1 ps (run G2). Equivalence with the patched RTL, the clock tree and ``[frozen]``
+against the ``1g`` database are checked as for the 900 MHz final revisions.
 
 Recovery at 1 GHz
 ~~~~~~~~~~~~~~~~~
 
 The 1.2 leakage recovery is the last stage of both revisions. Its guard band is derived on this
 grade's own layouts before recovery: the flow's endpoint slack at SS against sign-off's of the same
-layouts (``make guard-band-1g``) reads up to 10.3 ps more in the flow, so the band must be at least
-11 ps; the grade keeps 25 ps (``recover_guard_1g``), as at 900 MHz. At 1 GHz the first attempt of
-the recovery stopped at the 60 ps window with 29 endpoints below their floor and no swapped cell
-found on their paths (``g_bank[5]`` RAM write data at -6.1 ps). The swap record is keyed by the
-database's names, which escape brackets, and the timer's names are not: a swapped flop such as
-``g_bank[5].u_bank.scan_bit_valid_q`` never explained its own path. The grade escapes the names
-(``recover_db_names``) and, where nothing else explains a path, looks three gates behind the side
-inputs of its gates (``recover_side_depth``). At 900 MHz both stay off, so the 1.2 revisions rebuild
-as released; there the loop settled all the same, by stepping back other cells of the same paths.
-With both, the recovery swapped 7,260 cells of ``1g`` and 7,290 of ``eco_1g`` and took leakage at
-SS from 311.0 to 159.6 uW (48.7% less) and from 314.4 to 161.6 uW (48.6% less).
+layouts (``make guard-band-1g``) reads up to 11.0 ps more in the flow on the layouts of record (run
+S15) and up to 10.3 ps on the first layouts (run G3), so the band must be at least 11 ps; the grade
+keeps 25 ps (``recover_guard_1g``), as at 900 MHz. At 1 GHz the first attempt of the recovery, on
+the first ``1g`` layout (run G3), stopped at the 60 ps window with 29 endpoints below their floor
+and no swapped cell found on their paths (``g_bank[5]`` RAM write data at -6.1 ps). The swap record
+is keyed by the database's names, which escape brackets, and the timer's names are not: a swapped
+flop such as ``g_bank[5].u_bank.scan_bit_valid_q`` never explained its own path. The grade escapes
+the names (``recover_db_names``) and, where nothing else explains a path, looks three gates behind
+the side inputs of its gates (``recover_side_depth``). At 900 MHz both stay off, so the 1.2
+revisions rebuild as released; there the loop settled all the same, by stepping back other cells of
+the same paths. With both, the recovery of the layouts of record swapped 7,480 cells of ``1g`` and
+7,565 of ``eco_1g`` and took leakage at SS from 335.70 to 179.78 uW and from 342.42 to 181.20 uW,
+46.4% and 47.1% less (runs G3 and S15). On the first layouts it had swapped 7,260 and 7,290 cells
+and taken leakage at SS from 311.04 to 159.58 uW and from 314.35 to 161.55 uW, 48.7% and 48.6% less
+(run G3).
 
 Results at 1 GHz
 ~~~~~~~~~~~~~~~~
@@ -1422,7 +1429,9 @@ at FF, shift setup +99.4 ps, no endpoint within 10 ps of zero at SS and 156 and 
 after recovery (4.1% from synthesis), leakage at SS 179.8 and 181.2 uW against 165.5 and 168.4 in
 1.2, and cell power at full load 19.65 mW at TT (17.95 in 1.2), so the disarmed-idle ratio under
 traffic is 5.06% at SS, near the 1.2 figure of 4.97%. The README's targets table gives every
-figure beside those of the 1.2 pair.
+figure beside those of the 1.2 pair. The five worst setup paths at SS, the same in both revisions,
+run through the set-merge-claim loop of banks 1 and 4, and ``runs/s19_paths_1g.rst`` (run S19) names
+each by its cone.
 
 Leakage by class of both 1.3 revisions and the grade's guard band (run S15, ``make doc-tables``):
 
@@ -1431,6 +1440,306 @@ Leakage by class of both 1.3 revisions and the grade's guard band (run S15, ``ma
 .. include:: generated/leakage_eco_1g_lp.rst
 
 .. include:: generated/guard_band_1g.rst
+
+Release 1.4: one base-layer set with spare cells
+------------------------------------------------
+
+The final-epoch protocol still waits for the hypervisor team's approval, and every 900 MHz revision
+so far has base layers of its own. Release 1.4 gives chip integration one base-layer set for both
+900 MHz revisions: ``dte_sp`` carries spare cells, and ``dte_eco_sp`` is the final revision as a
+metal-only ECO on it, which can be taken before or after wafers start by changing metal and via
+masks alone. Both revisions have the function of release 1.1 and the locked limits of
+``signoff/dte.limits.toml``. Releases 1.0 to 1.3 stay as delivered and rebuild exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Revision
+     - Start
+     - What it is
+   * - ``sp`` (laid out, not handed off)
+     - the 1.1 netlist (``build/fix/syn``), synthesized at 1.111 ns
+     - laid out anew in the 1.x outline with the slot's pins (``grade/slot_pins.tsv``), by the
+       committed flow with ``PNR_SPARES=1``, which places the spares after the first global placement
+   * - ``dte_sp``
+     - ``sp``
+     - ``sp`` with its leakage recovered as release 1.2 does, spares and the ECO's paths kept
+       (``build/sp_lp``)
+   * - ``dte_eco_sp``
+     - the routed ``dte_sp`` database
+     - the final revision with the 1.1 fix (``eco/rtl.patch``, ``eco/fix/rtl.patch``), mapped onto
+       spares and routed in metal alone (``build/eco_sp``)
+
+The release adds one flow variable and its settings (``PNR_SPARES``, ``spare_*`` in
+``flow/settings.tcl``), the spare placement (``flow/spares.tcl``), the metal-only recipe
+(``flow/eco_metal.tcl``, ``flow/eco_route.tcl``, ``flow/eco_metal_final.tcl``), the list of kept
+paths (``flow/eco_keep.tcl``) and ``spare/``, which holds the cluster plan, its generator and the
+revisions' make include. The other scripts are those of the earlier releases.
+
+Spare groups
+~~~~~~~~~~~~
+
+The grid spares are for fixes that nobody can name yet, so each group holds the gates that any
+small change is made of. Synthesis of the 1.1 RTL gives inverters for 21% of its cells and builds
+most of the rest from AND-OR and OR-AND gates of three to eight inputs (AO32 alone is 14.5%),
+whose functions any change can rebuild from two-input NAND and NOR gates, AOI21 and OAI21. XOR
+stands for comparators and parity, and ``AO22`` for a 2:1 mux, because the kit has no mux cell. One
+group, side by side in one row (6.0 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell (RVT)
+     - Count
+     - Use
+   * - ``INVx1``, ``INVx2``
+     - 1, 1
+     - inversions, and a pair as a short delay for hold
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - buffering a new long net, hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - general logic, the commonest gates of a mapped change
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - AND-OR and OR-AND terms in one stage
+   * - ``XOR2x1``
+     - 1
+     - compares and parity
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux with an inverted select
+   * - ``SDFHx1``
+     - 1
+     - a new register, already clocked and in a scan chain
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - the group's gate inputs, a removed gate's inputs, and new constants
+
+The grid holds about 2% of the standard cells (``spare_share``), in groups of 15. The flow counts the
+cells after the first global placement and lays a square lattice over the core, finer until enough
+of its points lie clear of the macros and their 4 um keep-out. Each group takes the free row
+segment nearest its point, within half a pitch, and is fixed there (FIRM), so that the timed
+placement and the legalizer move the logic around it and never the spares.
+
+Gate inputs sit on the group's ``TIELO``, 24 loads, which stays under the flow's fanout limit, and
+the flop's data input on its ``TIEHI``. Outputs stay open. Gates and ties are ``dont_touch``; the
+flops are not, because a ``dont_touch`` flop stops the tree builder. Each spare flop takes the clock
+net and scan enable of the nearest register of the ``core_clk`` domain at that point, where every
+gated clock (``gclk_log``, ``gclk_copy``, ``gclk_host``) is still the single net of its clock gate,
+so the tree builder balances the spares with the registers around them. The chains are stitched
+after that, with the spare flops in them, so a flop that a change takes alters neither the tree
+nor a chain.
+
+The cluster of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's new queue-head compare, its AND tree and the ``head_wait`` mux add stages to
+the claim-queue paths, and one grid pitch of detour costs 17 to 33 ps a stage at SS (Design review
+SP-1). Its gates therefore get a cluster of their own, sized from the patch itself:
+
+#. The changed cones are found as in the all-layer ECOs (``eco/netlist_patch.py``), against the full
+   synthesis of the final revision's RTL: 112 gates on the ``sp`` layout of record, and 25 base gates
+   left without a load.
+#. ``spare/map_patch.py`` writes the patch's new logic out as a module of its own, and
+   ``flow/eco_times.tcl`` gives each of its inputs the arrival and each output the required time of
+   its base pin at SS. Synthesis maps the module with every master but the spare types barred
+   (``SYN_USE_ONLY``), so that late inputs land next to the outputs. Mapped with every input at zero,
+   the same logic built chains of six stages behind the latest base nets.
+#. ``spare/plan.py`` writes ``spare/cluster.tsv`` (``make spare-plan``): the mapped count of each
+   type with half as many again, the base cells that read the new logic, which place the cluster,
+   and the clock peer of the new flop. It also writes ``spare/budget.tsv``, the base pins on the
+   patch's paths (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Type (LVT, flop RVT)
+     - Mapped patch (plan)
+     - Cluster
+     - Taken by the change of record
+   * - ``NAND2x1``
+     - 70
+     - 105
+     - 77
+   * - ``NOR2x1``
+     - 50
+     - 75
+     - 44
+   * - ``INVx1``
+     - 44
+     - 66
+     - 47
+   * - ``AO22x1``
+     - 28
+     - 42
+     - 31
+   * - ``AOI21x1``, ``OAI21x1``
+     - 10, 5
+     - 15, 8
+     - 13, 5
+   * - ``XOR2x1``
+     - 1
+     - 2
+     - 1
+   * - ``SDFHx1``
+     - 1
+     - 2
+     - 1
+   * - total
+     - 209
+     - 315, with 79 ``TIELO``
+     - 219
+
+The mapping needs no XOR for the queue-head compare: synthesis builds it from NAND and NOR trees. The
+plan was made on the second ``sp`` layout (run SP2), and the patch on the layout of record took 219
+cells, all from the cluster. The cluster is LVT at x1, the flavour and drive that its timing was
+planned with. It sits at the mean place, after the first global placement, of the 25 base cells that
+read the new logic: the ``u_claim.queue_wait`` registers and the ``u_issue`` record and hold
+registers, 10 to 25 um apart. Its blocks of four gates with a ``TIELO`` each lie on every other row,
+with a block's width free beside each, so that the logic among them moves little. Its two flops
+take the clock net of the patch's clock peer (``u_issue.ar_line[0]``).
+
+Flavours and leakage
+~~~~~~~~~~~~~~~~~~~~
+
+Grid spares and all spare flops are RVT, the flavour that the recovery leaves on most cells, so the
+spares cost little leakage while nobody uses them. The cluster is LVT, because its cells are the
+final revision's new paths. The leakage tables count the spares as a class of their own (``spare``),
+and the recovery cannot change them. They stay in the disarmed idle ratio as every other cell does:
+their inputs are tied, so they draw leakage and no switching power.
+
+Recovery before the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change cannot change a master, so the recovery of release 1.2 runs on ``sp`` as its
+last stage with two kept classes beside the clock and synchronizer cells. ``spare`` holds every
+spare cell, since which ones a change takes is known only after it, and an LVT spare with an open
+output and no timed path would otherwise be swapped to RVT (about 70 ps on the head path, Design
+review SP-2). ``eco_path`` holds every gate on the paths into the registers and ports that the final
+revision changes and behind every base pin that its patch reads, written by ``flow/eco_keep.tcl``
+from the patch against the routed ``sp`` netlist. The recovery check fails on any swapped spare, by
+class and by name (``make recovery-check-bad``). The guard band is derived on ``sp``'s own layout,
+as the 1 GHz grade does, and must be at least 10 ps. The goal is that of release 1.2: at least 40%
+less standard-cell leakage at SS than ``sp``.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco_sp-final`` applies the patch to the routed ``dte_sp`` database in three sessions:
+
+#. ``flow/eco_metal.tcl`` gives each patch gate the nearest free spare of its type to the mean of
+   the base pins and spares that it meets, in passes from the base outwards. A used spare leaves its
+   tie, and a base gate that the change leaves without a load keeps its place, with its inputs on
+   the nearest spare ``TIELO`` and its output open. The patch's flop takes a spare flop on the same
+   clock as its peer, checked through the tree's buffers, and its data input leaves the tie; its
+   output net is the scan chain's net, which keeps its driver. No cell is added, removed, moved or
+   resized, no filler is touched, and no detailed placement runs. Every net whose pins change loses
+   its wiring, and the session stops if one of them is a clock net.
+#. ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, turns every other net's
+   wiring into special wiring, which the router treats as fixed, and routes the touched nets alone.
+#. ``spare/splice_def.py`` takes the touched nets' wiring into the patched DEF, and
+   ``flow/eco_metal_final.tcl`` reads it back and writes the final database, netlist and parasitics.
+
+The sign-off configuration keeps ``base_layers``, ``clock_tree``, the ports, pins and outline, and
+the power grid's M8, M9 and V8, against the ``dte_sp`` database. Its bound on rerouted nets is the
+count of touched nets, written into it by ``spare/rerouted.py`` (``make eco_sp-rerouted``) and
+checked in ``make signoff``. ``checks/masks.py`` lists the GDS layers that differ between the two
+layouts, and fails if any base layer differs; the all-layer pair of release 1.1 is its bad case.
+
+Budgets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can add no buffer and resize no cell, so the budget must be in the base layout.
+The spare layout times every path through the pins of ``spare/budget.tsv`` 200 ps short of the
+clock (``spare_eco_budget``, a ``set_max_delay`` of 911 ps that the flow alone reads; sign-off
+times the revision at its own clock). The figure is the patch's cost on its worst path on the
+second layout (run SP2). The other budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Budget
+     - Value
+   * - Claim-queue paths after the change
+     - +42.0 ps at sign-off in 1.0 with base cells held (all-layer ECO, run E1); the metal-only change
+       must keep the flow's 10 ps margin after the recovery, with no resize
+   * - Hold at FF
+     - the flow's 20 ps margin on ``sp``; the change may repair hold with spare buffers and
+       inverters only
+   * - Group pitch as wire
+     - 17.4 x 17.0 um: up to half a pitch diagonally, about 17 um of wire, from any point to a group
+   * - Disarmed idle ratio
+     - at most 15% at SS; the spares add leakage and no switching
+   * - SLVT share
+     - at most 28%; no spare is SLVT
+
+Results
+~~~~~~~
+
+The base-layer set is final only when the metal-only change closes on it at the flow's 10 ps
+margin. Three spare plans were tried, each on a new ``sp`` layout after reading the paths of the
+one before (``runs/sp1_spare_plans.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 18 18 12
+
+   * - Run
+     - Plan
+     - ``sp`` in the flow: setup at SS, route markers
+     - Change in the flow: setup at SS, TNS
+     - Endpoints the change fails
+   * - SP1
+     - cluster at the mean of every base cell that the patch meets (182, 92 um), sized from a patch
+       with spare glue gates
+     - -11.2 ps, 3
+     - -120.7 ps, -2,440 ps
+     - 27
+   * - SP2
+     - cluster at the base cells that read the new logic (186, 110 um), sized from the mapped patch
+     - -18.3 ps, 6
+     - -168.2 ps, -5,228 ps
+     - 85
+   * - SP3 (record)
+     - SP2, and the patch's base paths laid out 200 ps short of the clock
+     - +31.9 ps, 0
+     - -376.8 ps, -9,672 ps; after the recovery -285.7 ps, -4,347 ps
+     - 75; 37
+
+The flow's worst setup on SP1 and SP2 is the ``scan_en`` network into the host FIFO (about 310
+endpoints), which the 900 MHz flow times as a functional input and sign-off bounds at 1.0 ns in
+the shift mode; the spare flops' scan enables lengthened it. The last column counts the endpoints
+that the change makes fail, beside those.
+
+The budget of SP3 took the base part of the worst path from 1,026 ps to 845 ps, but the patch that
+the netlist patcher found on that layout mends other base nets than on SP2, and its mapped logic is
+up to ten spare stages deep where SP2's was four. The change therefore misses setup at SS by
+285.7 ps in the flow, and ``dte_eco_sp`` is not signed off: its slack check stands in
+``signoff/pending``. It is not closed by adding or resizing a cell, which would make it an
+all-layer change.
+
+Sign-off of both (run S20): ``dte_sp`` passed, +24.4 ps setup at SS and +11.4 ps hold at FF, with
+leakage at SS 67.8% under ``sp``'s start and the spares 3.47 of its 198.92 uW. ``dte_eco_sp`` passed
+every check but slack, slew on two pins and five router markers, which stand in
+``signoff/pending``; its ``[frozen]`` check of the base layers, the clock tree and the power grid's
+layers passed. Leakage by class and the guard band of the recovery (run S20):
+
+.. include:: generated/leakage_sp_lp.rst
+
+.. include:: generated/guard_band_sp.rst
+
+The fallback is to carry the final revision's logic in the base layers behind a
+metal-programmable tie: synthesize the final revision's RTL with each new function behind a select
+that a tie cell drives, lay out that netlist as ``sp``, and let the metal-only change move the
+tie's output from low to high. Its cost: about 110 gates and the new flop in the base (the
+all-layer patch), their leakage while unused, and the 1.1 paths through the selects, which must
+meet timing in both positions. It is not built in this release.
 
 Verification
 ------------
