@@ -37,7 +37,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-function ci-eco ci-fix ci-early ci-floorplan ci-scan place-netlist equivalence-place signoff
 
 # Continuous integration: function, the flow through placement and its checks
-ci: ci-function ci-eco ci-fix ci-sp fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad \
+ci: ci-function ci-eco ci-fix ci-sp rerouted-bad fix-case-bad eco_fix-case-bad fix-mutants eco_fix-mutants fix-mutants-bad \
   mutant-tests mutant-tests-bad recovery-check-bad guard-band-bad equivalence-netlists-bad eco-rate-bad frozen-bad in-flight in-flight-bad reset-x reset-x-bad slvt-bad outline-bad views-check-bad clock-table-bad place equivalence-place ci-early ci-floorplan ci-scan ci-1g
 
 ci-function:

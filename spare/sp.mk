@@ -210,3 +210,24 @@ eco_sp-spares:
 	$(PYTHON) spare/spares.py --spares $(sp_PNR_DIR)/spares.tsv --used $(eco_sp_PNR_DIR)/reports/spares_used.tsv \
 	  --core $(subst {,,$(subst },,$(shell sed -n 's/^  set core_size //p' flow/settings.tcl | head -1))) \
 	  --table $(eco_sp_DIR)/spares_table.rst --revision eco_sp
+
+# The bound check must pass its own bound and stop a stale one, a configuration without it and a
+# missing list
+.PHONY: rerouted-bad
+rerouted-bad:
+	mkdir -p build/eco_sp/cases
+	cp tests/cases/rerouted_stale.toml build/eco_sp/cases/good.toml
+	$(PYTHON) spare/rerouted.py --touched tests/cases/rerouted_touched.txt --removed tests/cases/rerouted_removed.txt \
+	  --config build/eco_sp/cases/good.toml --write
+	$(PYTHON) spare/rerouted.py --touched tests/cases/rerouted_touched.txt --removed tests/cases/rerouted_removed.txt \
+	  --config build/eco_sp/cases/good.toml
+	! $(PYTHON) spare/rerouted.py --touched tests/cases/rerouted_touched.txt --removed tests/cases/rerouted_removed.txt \
+	  --config tests/cases/rerouted_stale.toml > build/eco_sp/cases/stale.log
+	grep -q "FAIL rerouted: the bound in tests/cases/rerouted_stale.toml differs from the 4 nets" build/eco_sp/cases/stale.log
+	! $(PYTHON) spare/rerouted.py --touched tests/cases/rerouted_touched.txt --removed tests/cases/rerouted_removed.txt \
+	  --config tests/cases/rerouted_missing.toml > build/eco_sp/cases/missing.log
+	grep -q "FAIL rerouted: tests/cases/rerouted_missing.toml has 0 blocks" build/eco_sp/cases/missing.log
+	! $(PYTHON) spare/rerouted.py --touched tests/cases/none.txt --removed tests/cases/rerouted_removed.txt \
+	  --config tests/cases/rerouted_stale.toml > build/eco_sp/cases/list.log
+	grep -q "FAIL rerouted: .*none.txt" build/eco_sp/cases/list.log
+	@echo "rerouted-bad: a stale bound, a missing bound and a missing list fail, as they must"
