@@ -65,6 +65,7 @@ SP2 before 35fb596 ``sp``, second plan       -168.2 (ECO) -5,228       +44.1 (SS
 SP3 before 35fb596 ``sp``, budget, record    -285.7 (ECO) -4,347       +43.4 (SS)   not run  0 / 5      70,867       9,371.5
 S20 da82499        release 1.4, dte_sp PASS  +24.4        0            +11.4        none     0          70,867       9,371.5
 S20 da82499        dte_eco_sp OPEN           -255.2       -3,423       +10.4        none     5 markers  70,867       9,371.5
+S21 1e12320        release 1.4, dte_sp PASS  +24.4        0            +11.4        none     0          70,867       9,371.5
 === ============== ========================= ============ ============ ============ ======== ========== ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,

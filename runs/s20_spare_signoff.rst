@@ -100,5 +100,8 @@ claim logic:
    u_obs_dev.dev_seen_addr[25] -> u_claim.found_ready[1]    -246.3 ps
    u_obs_dev.dev_seen_addr[25] -> u_claim.found_ready[2]    -239.8 ps
 
-Not run: the release run of ``dte_sp`` (``signoff run --release``), which needs these record rows in
-a clean checkout, and ``make signoff`` of all ten revisions.
+Run S21 was the release run of ``dte_sp`` on a clean clone of commit 1e12320 with ``build`` linked to
+this run's build folder (``signoff run signoff/dte_sp.toml --release -j 4 --out
+build/signoff/release_dte_sp``): SIGNOFF PASS ``dte_sp``, 30 passed, in 43 min, beside a CI run of
+commit b541016 that passed in 1,646 s. ``dte_eco_sp`` has no release run, since its open rows bar
+one. Not run: ``make signoff`` of all ten revisions.
