@@ -37,7 +37,6 @@ module dte_bank #(
     logic [6:0]             entry_bit_q [QUEUE_DEPTH];
 
     logic [COUNT_WIDTH-1:0] occupancy_q;
-    logic [QUEUE_DEPTH-1:0] merged_q;
     logic [COUNT_WIDTH-1:0] merged_count;
     logic [COUNT_WIDTH-1:0] valid_count;
     logic                   device_take;
@@ -105,20 +104,13 @@ module dte_bank #(
     // count is below HOST_LEVEL = HOLD_LEVEL - 1. Without any credit for sets written meanwhile,
     // the queue therefore never holds more than HOLD_LEVEL + 6 = QUEUE_DEPTH sets.
 
-    // Occupancy, kept as a count so that the two threshold outputs come almost straight from
-    // registers. Merged entries are subtracted one cycle late, which only overstates the count.
-    always_ff @(posedge clk) begin
-        if (rst || clear_start || clearing_q) begin
-            merged_q <= '0;
-        end else begin
-            merged_q <= read_grant ? entry_match : '0;
-        end
-    end
-
+    // Occupancy, kept as a count so that the two threshold outputs come straight from registers.
+    // The sets that a read merges leave the count in the same cycle as they leave the queue, so
+    // the count always equals the number of queued sets.
     always_comb begin
         merged_count = '0;
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            merged_count = merged_count + COUNT_WIDTH'(merged_q[i]);
+            merged_count = merged_count + COUNT_WIDTH'(read_grant & entry_match[i]);
         end
     end
 
@@ -467,7 +459,7 @@ module dte_bank #(
         (32'(valid_count) + 32'(device_take) + 32'(host_take)) <= QUEUE_DEPTH);
 
     occupancy_matches_entries: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        occupancy_q == valid_count + merged_count);
+        occupancy_q == valid_count);
 
     scan_granted_within_guard: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         guard_count_q <= 3'(GUARD_SETS));

@@ -118,6 +118,11 @@ min = 99.0
 figure = "bench_copy_rate_pct"
 min = 95.0
 
+# The copy rate again while both ports log one write a cycle on spread pages.
+[[goal]]
+figure = "bench_load_copy_rate_pct"
+min = 95.0
+
 # Outline at RTL freeze: 52% starting utilization, core 278.1 x 186.8 um, die 282.4 x 191.2 um.
 [[goal]]
 figure = "die_area_um2"

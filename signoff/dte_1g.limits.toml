@@ -119,6 +119,11 @@ min = 99.0
 figure = "bench_copy_rate_pct"
 min = 95.0
 
+# The copy rate again while both ports log one write a cycle on spread pages.
+[[goal]]
+figure = "bench_load_copy_rate_pct"
+min = 95.0
+
 # Outline of the 900 MHz grade, kept so that either grade fits the same slot: core 278.1 x 186.8 um,
 # die 282.4 x 191.2 um.
 [[goal]]

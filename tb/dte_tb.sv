@@ -1078,6 +1078,28 @@ module dte_tb;
     $display("FIGURE log_rate_pct %.2f", percent(device_logged + host_logged, device_offered + host_offered));
     if (reference.lines_seen < 18000)
       fail($sformatf("pass 0 streamed only %0d lines during the load window", reference.lines_seen));
+
+    // Copy rate under the logging load
+    // Both ports write one line a cycle on 320 pages ahead of pass 0, 32 in each inner word, so
+    // that the filters seldom hit and every bank takes its share of about 1.9 sets a cycle.
+    begin : load_copy
+      int load_pool [$];
+      longint lines_before;
+      real divisor;
+      for (int word = 12 * row + 1; word <= 12 * row + 10; word++)
+        for (int bit_index = 64; bit_index < 128; bit_index += 2)
+          load_pool.push_back(word * 128 + bit_index);
+      device.set_pool(load_pool, 1'b1);
+      host.set_pool(load_pool, 1'b1);
+      device.rate = 1000;
+      host.rate = 1000;
+      wait_cycles(200);
+      lines_before = reference.lines_seen;
+      wait_cycles(20000);
+      stop_traffic();
+      divisor = in_flight_for_rate >= 32 ? 1.0 : real'(in_flight_for_rate) / 32.0;
+      $display("FIGURE load_copy_rate_pct %.2f", percent(reference.lines_seen - lines_before, 20000) / divisor);
+    end
     quiesce();
 
     pulse_core_reset(8);
