@@ -169,7 +169,7 @@ signoff-layout-eco_sp: | signoff-layout-sp
 
 # Check steps: views, the sign-off command and the project's checks of one revision. dte_1g's
 # [frozen] check reads the routed dte_fix layout, the slot that both grades share.
-SIGNOFF_REVISIONS := eco_1g_lp 1g_lp eco_sp sp_lp base eco fix eco_fix lp eco_lp
+SIGNOFF_REVISIONS := eco_1g_lp 1g_lp lp eco_lp eco_sp sp_lp fix eco_fix base eco
 
 .PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-route-1g signoff-route-eco_1g \
   signoff-guard-band signoff-guard-band-1g
@@ -206,7 +206,8 @@ signoff-masks-bad: | signoff-layout-fix signoff-layout-eco_fix
 
 .PHONY: signoff-layout-sp signoff-layout-eco_sp signoff-route-sp signoff-guard-band-sp signoff-masks-bad
 
-# The longest chains first (the 1 GHz and the spare revisions), so that no chain runs alone at the end
+# The revisions to hand off first (the 1 GHz pair and the 1.2 pair), then the spare pair and the
+# earlier ones, so that a stopped run has signed off the hand-off set and no long chain runs alone last
 SIGNOFF_STEPS := $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-guard-band-1g signoff-guard-band-sp \
   signoff-guard-band signoff-masks-bad
 
