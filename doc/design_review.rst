@@ -530,3 +530,30 @@ this step continue the HZ rows.
      - Grid spares and spare flops are RVT, the cluster LVT; the leakage tables count the spares as
        a class of their own.
      - ``make power-table`` and the leakage table of ``dte_sp`` (S20).
+
+Copy rate under logging load
+----------------------------
+
+The requirements ask for both rates at once: during a migration the engine copies while the tenant
+writes. The bench's workload run measures the copy rate while both ports log at full rate on spread
+pages (``load_copy_rate_pct``), and this fault (CR) was found by that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - serious
+     - Both ports write one line a cycle on 320 spread pages while pass 0 streams: the copy rate is
+       85.73% at 900 MHz and 88.68% at 1 GHz. Each bank's count of queued sets took merged sets off
+       one cycle late, so it reached the hold threshold with few sets queued, and each short hold
+       stopped allocation for ``COMMIT_CYCLES`` after it (rule 9).
+     - The count takes merged sets off in the cycle of their read and equals the queued sets
+       (``dte_bank``, asserted). Queue depth, thresholds and the sizing argument stay.
+     - The bench's ``load_copy_rate_pct`` goal of every sign-off configuration (at least 95%): 98.18%
+       at 900 MHz; run W2 for three other loads at both grades.
