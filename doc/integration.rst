@@ -257,10 +257,14 @@ means the following:
   within C cycles as well. With one ordered write queue for both sources, a held write that waits
   for a recall that waits for a write-back behind it deadlocks.
 
-A hold lasts as long as the recall and read of the line that caused it, so about 32 cycles with the
-agents at full speed. Holds on spread traffic are rare, because they need a device write to one of
-the
-36 lines in flight.
+A hold for a line in flight lasts as long as the recall and read of that line, so about 32 cycles
+with the agents at full speed, and needs a device write to one of the 36 lines in flight. A hold
+also rises, for a cycle or two, when a bank's queue reaches four sets; each hold, however short,
+stops allocation for C cycles after it. On spread pages both kinds are seldom: with both ports
+writing one line a cycle on spread pages the block still copies 98.18% of a line a cycle at 900 MHz
+and 99.03% at 1 GHz (Interface, Throughput, ``load_copy_rate_pct``). Writes concentrated on the pages
+of one bitmap word hold often and slow copying to about half or less (Specification, Set queue
+sizing), and at full rate on both ports can overflow the host FIFO.
 
 Coherence agent
 ---------------

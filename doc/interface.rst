@@ -315,10 +315,11 @@ A command is one 64-bit word on ``cmd_data``. Bits not named below are ignored.
 
 A command takes effect in the cycle after its transfer, unless it must wait. EPOCH_CLOSE and
 STOP_AND_COPY wait while a pass is running, during the ARM clear and while the final marker is
-pending. A waiting command is held in the port, and ``cmd_ready`` is low from the second cycle after
-its transfer until the cycle after it takes effect. Because ``cmd_ready`` is registered, one more
-command can be transferred in the cycle after the waiting one, and it waits behind it. Commands take
-effect in the order of their transfer. A command that is ignored takes effect, with no action, as
+pending. A waiting command is held in the port. For a waiting command transferred in cycle A that
+takes effect in cycle E, ``cmd_ready`` is low from A + 2 through E, and high again in E + 1 if no
+command waits behind it. Because ``cmd_ready`` is registered, one more command can be transferred
+in the cycle after the waiting one, and it waits behind it. Commands take effect in the order of
+their transfer. A command that is ignored takes effect, with no action, as
 soon as it reaches the head.
 
 A pass is running from its start until it has handed all its pages to the line sequencer, allocated
@@ -337,8 +338,12 @@ Epochs and passes
 -----------------
 
 The engine is disarmed after reset. ARM arms it and clears the bitmap, which takes 256 core cycles.
-Writes observed during the clear are dropped. Pass 0 follows at once and copies every page of the
-region in ascending page order, without reading the bitmap.
+Writes observed during the clear are dropped. For an ARM transferred in cycle A, the clear runs in
+cycles A + 3 to A + 258. Device writes observed from A + 2 to A + 258 are dropped, and they are
+logged from A + 259. A host write is dropped when its ``cxl_clk`` edge falls in a core cycle up to
+A + 255, is dropped or logged depending on the clock phase at A + 256, and is logged from A + 257.
+Pass 0 follows at once and copies every page of the region in ascending page order, without reading
+the bitmap.
 
 Each EPOCH_CLOSE starts a scan pass, and STOP_AND_COPY starts the final scan pass. A scan pass
 copies the pages whose dirty bit is set, and clears each bit as the page is claimed. The claim order
@@ -439,10 +444,10 @@ which its CXL edge falls.
      - +2 and +3
    * - marker of a scan pass or pass 0
      - device, host
-     - next marker
-     - next marker
-     - next marker
-     - next marker
+     - first marker queued after the write
+     - first marker queued after the write
+     - first marker queued after the write
+     - first marker queued after the write
    * - final marker
      - device
      - pass 0 after the next ARM
@@ -451,7 +456,7 @@ which its CXL edge falls.
      - never
    * - final marker
      - host
-     - -2 depends on phase, -1 never
+     - -3 pass 0 after the next ARM, -2 depends on phase, -1 never
      - never
      - never
      - never
@@ -468,10 +473,10 @@ which its CXL edge falls.
      - never
      - never
 
-A device write observed three cycles or more before a marker transfer, and a host write four
-cycles or more before it, is counted in that marker or the next one, depending on when the marker
-was queued. For the final marker this means that every write from then up to the column of the
-table is reported in pass 0 after the next ARM, because ARM does not clear the count. Host writes
+A device or host write observed three cycles or more before a marker transfer is counted in that
+marker or the next one, depending on when the marker was queued. For the final marker this means
+that every write from then up to the column of the table is reported in pass 0 after the next ARM,
+because ARM does not clear the count. Host writes
 after an ARM are never counted up to +5, depend on the phase at +6 and are always counted from +7.
 
 The phase-dependent cells come from the CXL clock crossing. A host write at -2 around the final
@@ -498,9 +503,12 @@ Order on the stream
   of the next pass.
 
 In the final revision a device write to a page of the final pass that is being copied restarts that
-page. The page is sent again from line 0 under a new run of headers, and lines sent before the
-restart may be stale, so the destination must keep the last copy of each line. This is the only case
-in which a page leaves incomplete.
+page. A page is being copied from the clear of its bit until the read data of its last line has been
+accepted: with D the cycle in which that read data is transferred, a device write observed up to
+cycle D + 1 restarts the page, and one observed from D + 2 does not. The page is sent again from
+line 0 under a new run of headers, and lines sent before the restart may be stale, so the
+destination must keep the last copy of each line. This is the only case in which a page leaves
+incomplete.
 
 For example, pass 3 of a region in which pages 17 and 4 were written gives 1,024 lines of one of
 these pages, 1,024 lines of the other, and a marker with pass number 3, 2,048 lines and 2 pages.
@@ -509,8 +517,12 @@ Logging and visibility
 ----------------------
 
 Every in-region write observed while the engine is armed and not in the ARM clear is logged, unless
-the host FIFO overflows (reported in the next marker). A logged write is copied by the following
-rule, which verification checks directly.
+the host FIFO overflows (reported in the next marker). On spread pages the host FIFO does not
+overflow, and ``log_rate_pct`` holds there. Both ports writing at full rate on the pages of one bank,
+even of one bitmap word, can overflow it: one read-modify-write takes all queued sets to one word,
+but the host path waits on the number of queued sets, so host writes back up into the FIFO, and the
+next marker reports a lost host observation. A logged write is copied by the following rule, which
+verification checks directly.
 
 Let T be the start cycle of a scan pass p. An in-region device write observed in a cycle t <= T - 6,
 and an in-region host write observed at the host port at least 10 core cycles (11.1 ns) before T
@@ -526,8 +538,7 @@ In the other direction, a page is copied in scan pass p only if an in-region wri
 observed at or after 6 core cycles (device) or 10 core cycles (host) before the start of pass p - 1.
 For p = 1 the condition is a write observed after the ARM. A page can be copied in two consecutive
 passes when a write meets its claim (see `Where requests meet`_). After a CXL reset while armed, the
-host side can also mark again the pages of a few host writes from before the reset, and the marker
-then reports a lost host observation.
+next marker reports a lost host observation.
 
 A testbench can only see T through the command port. Tests of this rule issue the command while the
 engine is idle and check the bounds against the acceptance cycle A. Because T >= A, a write observed
@@ -581,7 +592,9 @@ Its allocation is not visible, but it comes one or more cycles before the first 
    first cycle in which it is low again and ``bi_req_ready`` high throughout, no new recall request
    appears at the port from the cycle after ``dev_wr_hold`` rises through cycle f + C.
 10. No line of a page is allocated until C cycles after its dirty bit was cleared by its claim. In pass
-    0, no line is allocated until C cycles after the ARM clear has ended.
+    0, with the ARM transferred in cycle A, no line is allocated until C cycles after the last cycle
+    of the ARM clear, A + 258. Every write that the clear drops (device writes up to A + 258, host
+    writes up to A + 256, see `Epochs and passes`_) commits by then.
 11. ``dev_wr_hold`` is low while the core domain is in reset and while the engine is disarmed.
 
 Rules 3, 9 and 10 together make every device write commit before any read that must see it. A write
@@ -599,12 +612,16 @@ is free again.
 
 ``bi_rsp_ready`` and ``m_axi_rready`` are high whenever the core domain is out of reset. A slot is
 reserved for every line when it is allocated, so read data is never refused. Responses and read data
-may come in any order across entries. A line's read is issued only after its recall response, and
-the lines leave the copy stream in allocation order whatever order their data came in.
+may come in any order across entries. A line's read is issued only after its recall response.
+Recall requests leave in allocation order, so the stream keeps the order of the recall requests,
+whatever order the data came in.
 
-A recall response with a tag that is not waiting for one, or read data with an ID that is not
-waiting for data, is a protocol error of the agent. The engine ignores it. It does not flag it, and
-such a response is expected only after a core reset.
+An entry waits for its response from its allocation. A recall response with a tag that is not
+waiting for one, or read data with an ID that is not waiting for data, is a protocol error of the
+agent. The engine ignores it. It does not flag it, and such a response is expected only after a core
+reset. A response to an allocated entry whose recall request has not yet left the engine is taken,
+and the line is then read without its recall: only an agent protocol error, or a late answer after a
+core reset once the next ARM reuses its tag, can do that.
 
 Recall agent's side
 ~~~~~~~~~~~~~~~~~~~
@@ -660,9 +677,11 @@ Where requests meet
      - Outcome
    * - A write to page P in pass p, observed in a cycle t, where v0 is the first cycle of the recall
        request for P's line 0 in that pass
-     - If t >= v0 - C, P is copied again in pass p + 1 (unless p is the final pass). If t is earlier, P
-       is copied in pass p and may or may not be copied again in pass p + 1. Near the claim, the
-       write's set is either taken into the claim or sets P's bit again, and the choice is free.
+     - If t >= v0 - C, P is copied again (unless p is the final pass): in pass p + 1 if the write comes
+       at least 6 cycles (host 10) before that pass starts, otherwise by the rule of `Logging and
+       visibility`_. If t is earlier, P is copied in pass p and may or may not be copied again in
+       pass p + 1. Near the claim, the write's set is either taken into the claim or sets P's bit
+       again, and the choice is free.
    * - A write to page P that meets a filter entry of P while P is being claimed
      - The write is dropped only if it was observed before the cycle from which P's countdown counts,
        so it commits before P's first read. Every claim flushes both filters, and a later write to P
@@ -670,11 +689,12 @@ Where requests meet
    * - Device and host writes to the same page, or to the same bitmap word, in the same cycle
      - Both are logged. Pages that share a word are set in one read-modify-write.
    * - A device write to a line in flight
-     - Held (rules 6 and 7). Its page's bit is set again, so the page is copied again in the next pass
-       (see the next rows for the final pass).
+     - Held (rules 6 and 7). Its page's bit is set again, so the page is copied again: in the next pass
+       if the write comes at least 6 cycles before that pass starts, otherwise by the rule of `Logging
+       and visibility`_ (see the next rows for the final pass).
    * - A device write to a line of page P, observed after v0 - C but outside that line's in-flight
        window
-     - Not held. P is copied again in the next pass, as in the first row.
+     - Not held. P is copied again as in the first row.
    * - A write observed during pass 0
      - The bit is set, and the page is copied again in pass 1. Pass 0 never clears a bit.
    * - A write during the final pass to a page that the final pass has already claimed
@@ -682,7 +702,9 @@ Where requests meet
        stops the tenant before STOP_AND_COPY, so such writes come only from a fault. Final revision:
        a device write restarts the page while it is being copied (see `Order on the stream`_).
    * - A write observed during the ARM clear
-     - Dropped. Pass 0 copies every page, and rule 10 keeps its reads behind the write's commit.
+     - Dropped (device writes from A + 2 to A + 258 after an ARM transferred in cycle A, host writes as
+       in `Epochs and passes`_). Pass 0 copies every page, and rule 10 keeps its reads behind the
+       write's commit.
    * - Two recalls or reads of one line outstanding at once (different tags)
      - Both are answered and both lines are streamed, each under its own header. A device write to that
        line holds until both reads are back.
@@ -726,7 +748,8 @@ asserted, because the host FIFO's overflow count in the CXL domain is cleared on
    * - Port kind
      - Behaviour around a reset of its domain
    * - Ready outputs
-     - Low after e3 until after e3' at the earliest, so no transfer is accepted from e4 to e3'. A
+     - Low after e3, high again after e3' (``cmd_ready`` once its register is empty), so no transfer
+       is accepted from e4 to e3'. A
        transfer completed at e3 or before was taken before the reset and may be lost with it.
    * - Valid outputs and ``dev_wr_hold``
      - Low after e3, until the logic raises them again
@@ -750,19 +773,21 @@ asserted, because the host FIFO's overflow count in the CXL domain is cleared on
        writes. After the core reset the engine is disarmed, so host writes stay unlogged until the
        next ARM.
    * - ``cxl_rst_n`` alone
-     - Holds the FIFO read pointer at 0 (empty), after taking at most a few stale host addresses. If
-       armed, sets the host-lost flag for the next marker. Logging of device writes and copying go
+     - Holds the FIFO read pointer at 0 (empty), and takes no stale host address. If armed, sets the
+       host-lost flag for the next marker. Logging of device writes and copying go
        on.
      - The host observe side and the FIFO write side reset. Host writes are dropped.
 
 Recalls and reads that were accepted by the agent or the memory before a core reset are the
-integrator's to drain. Their late responses find no waiting entry and are ignored.
+integrator's to drain, and they must be drained before the next ARM. Until then their late responses
+find no waiting entry and are ignored; once the next ARM allocates their tags again (about 290
+cycles after the ARM), a late response would be taken for the new line.
 
 Throughput
 ----------
 
-These figures are measured by the workload run of the top-level testbench. Both are targets of the
-specification.
+These figures are measured by the workload run of the top-level testbench. All three are targets of
+the specification.
 
 .. list-table::
    :header-rows: 1
@@ -776,8 +801,13 @@ specification.
        clock on spread pages
      - at least 99
    * - ``copy_rate_pct``
-     - Lines streamed per core cycle over a pass of at least eight pages, divided by
-       min(1, ``IN_FLIGHT`` / 32), with the recall agent and the memory answering each line in exactly
-       32 cycles together (from the ``bi_req`` transfer to the response, plus from the AR transfer
-       to the read data) and ``cs_ready`` high
+     - Lines streamed per core cycle over a pass of at least eight pages, counted from the pass's
+       first line beat to its last, divided by min(1, ``IN_FLIGHT`` / 32), with the recall agent and
+       the memory answering each line in exactly 32 cycles together (from the ``bi_req`` transfer to
+       the response, plus from the AR transfer to the read data) and ``cs_ready`` high
+     - at least 95
+   * - ``load_copy_rate_pct``
+     - Lines streamed per core cycle over 20,000 cycles of pass 0, divided as above, while both ports
+       offer one write per cycle of their own clock on 320 spread pages of the region ahead of the
+       pass (32 pages in each of ten bitmap words), with the agents as for ``copy_rate_pct``
      - at least 95

@@ -520,9 +520,9 @@ pointer at 0.
 The CXL reset clears the host port register and the FIFO write side. The core side sees it through a
 synchronizer, holds the FIFO read pointer at 0 and, if the engine is armed, sets the host-lost flag.
 Both sides therefore restart empty, whichever side was reset, and device logging and copying go on.
-After a CXL reset alone the write pointer drops to zero in one step, not in Gray order, so the read
-side can take a few stale words before it sees the reset. They are old host addresses and only mark
-their pages dirty again, and the reset sets the host-lost flag anyway.
+After a CXL reset alone the write pointer drops to zero in one step, not in Gray order. The read
+side takes no stale word: the reset reaches it no later than the pointer's jump, since the reset
+changes one ``cxl_clk`` edge earlier and both crossings are bounded at 1.0 ns.
 
 The exact cycles at the ports are given in the Interface document (section Resets).
 
@@ -780,12 +780,24 @@ Set queue sizing
 
 A bank retires at most one read-modify-write every two cycles, which takes all queued sets to one
 word. Sets arrive from the device at up to one a cycle and from the host at up to 0.89 a core cycle.
-On spread pages each bank sees 1.89 / 12 = 0.16 sets a cycle, about a third of its slots, so the
-queue stays short and ``dev_wr_hold`` stays low.
+On spread pages each bank sees 1.89 / 12 = 0.16 sets a cycle, about a third of its slots.
 
 The queue has 10 entries. ``dev_wr_hold`` rises when a bank's count of queued sets reaches 4
-(``queue_high``), and a host set enters only while the count is below 3. The count is a register,
-and merged sets are taken off it one cycle late, which only overstates it.
+(``queue_high``), and a host set enters only while the count is below 3. The count is a register
+that equals the number of queued sets: the sets that a read merges leave it in the cycle of that
+read, as they leave the queue.
+
+Every rise of ``dev_wr_hold``, however short, stops allocation for the hold and for C cycles after
+it (rule 9 of the hold contract), about 25 cycles of copying. On spread pages the count reaches 4
+seldom: with both ports writing one line a cycle on 320 pages of ten bitmap words while pass 0
+streams, the copy rate is 98.18% at 900 MHz and 99.03% at 1 GHz (``load_copy_rate_pct``, workload
+run), and 99.6% and 99.2% with 300 pages over all twelve banks (run W2). On the pages of one bank,
+even of one word, the threshold counts sets while one read-modify-write takes them all, so the hold
+is frequent and copying slows: with the device at one write a cycle and the host at 0.4 on 40 pages
+of one word, 54% at 900 MHz and 60% at 1 GHz; with both ports at full rate on 32 pages of one word,
+22% and 19% (run W2). The host path then waits on the host threshold, and the host FIFO can overflow: the
+next marker reports a lost host observation. ``log_rate_pct`` and the host FIFO are specified on
+spread pages.
 
 A device write observed in cycle t is counted from cycle t + 4. The controller may present writes in
 the first two cycles of a hold, so a write reaches the queue only if the count was below 4 in one of
@@ -916,7 +928,8 @@ from the design review (DR-3, DR-4 and R2-2) and from the line model.
 
 - A page of the final pass counts as being copied from the clear of its bit until the read data of
   its last line has been accepted. A device write to any line of the page in that interval restarts
-  it. A write to a page that still waits in the claim queue restarts its countdown instead.
+  it: with D the cycle in which that read data is transferred, a write observed up to D + 1
+  restarts the page, and one observed from D + 2 does not. A write to a page that still waits in the claim queue restarts its countdown instead.
 - The page stays current in ``dte_issue`` until its last read data is back, and the final pass ends
   only then. Otherwise a write to a line that is still in flight after the last allocation would
   restart nothing.

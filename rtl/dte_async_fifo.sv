@@ -85,9 +85,9 @@ module dte_async_fifo #(
         .q   (w_read_gray)
     );
 
-    // At a CXL reset the write pointer drops to zero in one step, not in Gray order, so the read
-    // side may take a few stale words before the reset reaches it. They hold old host addresses,
-    // and logging them again only marks their pages dirty once more.
+    // At a CXL reset the write pointer drops to zero in one step, not in Gray order. The reset
+    // reaches the read side no later than that jump, since it changes one cxl_clk edge earlier and
+    // both crossings are bounded at 1.0 ns, so the read side takes no stale word.
     assign r_hold = rrst | r_peer_reset;
     assign r_valid = ~r_hold & (r_gray_q != r_write_gray);
     assign r_pop = r_valid & r_ready;
