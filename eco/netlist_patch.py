@@ -40,6 +40,10 @@ GLUE = {
 SHARED = {}
 FORCED = {}
 EXAMPLES = []
+# Points that the proof found different in two attempts in a row. The simulated patterns do not
+# tell the base net that a mend would reuse from the one it needs, so no mend may reach them, and
+# their cones are copied from the revised netlist instead.
+STUBBORN = set()
 SEED = 20261221
 GROUP_BITS = BITS // 8
 GROUPS = [(((1 << GROUP_BITS) - 1) << (group * GROUP_BITS), depth)
@@ -355,6 +359,26 @@ class Patch:
     def new_name(self, name):
         return f"{self.prefix}{name.strip('_')}"
 
+    def unique_net(self, name):
+        """A net name that the base does not use yet, for a second copy of one revised gate."""
+        found, count = name, 0
+        while found in self.base.drivers or found in self.base.loads:
+            count += 1
+            found = f"{name}_{count}"
+        return found
+
+    def unique_instance(self, name):
+        found, count = name, 0
+        while found in self.base.design.instances:
+            count += 1
+            found = f"{name}_{count}"
+        return found
+
+    def reusable(self, net, avoid):
+        """The copy already made for a revised net, unless it lies behind the net being replaced."""
+        found = self.realized.get(net)
+        return found if found is not None and found not in avoid else None
+
     def lookup(self, net, avoid):
         """Base net of the same function as a revised net, outside the nets to avoid."""
         signature = self.revised.values[net]
@@ -369,7 +393,7 @@ class Patch:
         pending = [net]
         while pending:
             current = pending.pop()
-            if current in seen or current in self.realized or self.lookup(current, avoid):
+            if current in seen or self.reusable(current, avoid) or self.lookup(current, avoid):
                 continue
             driver = self.revised.drivers.get(current)
             if driver is None or driver[0] != "pin":
@@ -398,9 +422,13 @@ class Patch:
         """Base net that carries a revised net, copying its gates where the base has none.
 
         A new register is made at once with its D pin tied low, and its cone is copied at the end,
-        when the mended base offers more of it."""
-        if net in self.realized:
-            return self.realized[net]
+        when the mended base offers more of it. A copy made earlier is taken again unless it lies
+        in the fanout of the net that is being replaced (in avoid), where it would close a loop;
+        the gate is then copied once more under a name of its own."""
+        reused = self.reusable(net, avoid)
+        if reused:
+            return reused
+        again = net in self.realized
         found = self.lookup(net, avoid)
         if found:
             return found
@@ -411,7 +439,7 @@ class Patch:
         cell = self.revised.cell(instance)
         if not (cell.is_combinational or cell.is_flop):
             raise ValueError(f"revised net {net} comes from {instance.master}, which cannot be copied")
-        created = self.new_name(net)
+        created = self.unique_net(self.new_name(net))
         self.realized[net] = created
         if cell.is_flop:
             peers = self.peers(instance, instance.pins["CLK"])
@@ -426,12 +454,12 @@ class Patch:
                 continue
             if self.revised.is_output(cell, pin):
                 # A second output, such as a full adder's carry, comes with the copy.
-                if source not in self.realized:
-                    self.realized[source] = self.new_name(source)
+                if source not in self.realized or again:
+                    self.realized[source] = self.unique_net(self.new_name(source))
                 pins[pin] = self.realized[source]
                 continue
             pins[pin] = self.realize(source, avoid)
-        self.add_cell(self.new_name(instance.name), instance.master, pins)
+        self.add_cell(self.unique_instance(self.new_name(instance.name)), instance.master, pins)
         return created
 
     def peers(self, instance, clock_net):
@@ -545,7 +573,7 @@ class Patch:
                 fixed += same
             elif not same:
                 return None
-        return (fixed, cone) if fixed else None
+        return (fixed, cone, points) if fixed else None
 
     def glue_cell(self, master, pins):
         self.glue += 1
@@ -646,7 +674,9 @@ class Patch:
             result = self.trial(old_net, self.revised.values[name], revised_points, failing)
             if result is None:
                 continue
-            fixed, cone = result
+            fixed, cone, reached = result
+            if STUBBORN & set(reached):
+                continue
             replacement, price = self.shannon(old_net, name, set(cone) | {old_net})
             self.substitute(old_net, replacement)
             failing = self.failing(revised_points)
@@ -654,7 +684,7 @@ class Patch:
             self.note(f"mend {old_net} as revised {name}: {price} gates, {fixed} points, {len(failing)} left")
 
         # Copied cones for the rest
-        for point in sorted(failing):
+        for point in sorted(set(failing) | (STUBBORN & set(revised_points))):
             kind, rest = point.rsplit(" ", 1)
             if kind == "register":
                 instance = self.revised.design.instances[rest]
@@ -810,6 +840,7 @@ def main():
 
     # Patch, proof, and again with the inputs that showed a difference
     attempts = []
+    previous = set()
     for attempt in range(1, ATTEMPTS + 1):
         SHARED.clear()
         base = Model(netlist.Netlist(options.base), cells, "base")
@@ -840,6 +871,8 @@ def main():
         unsettled = [point for point, example in found.items() if example is None]
         if unsettled:
             raise ValueError(f"the solver settled no answer at {unsettled[:3]}")
+        STUBBORN.update(set(found) & previous)
+        previous = set(found)
         EXAMPLES.extend(list(found.values())[:EXAMPLES_PER_ATTEMPT])
         left = sorted(found)
     else:
