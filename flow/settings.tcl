@@ -144,11 +144,10 @@ set recover_hold_drift 1.0
 # no path of its own shows
 set recover_setup_drift 0.5
 # Where no swapped cell on a failing path, on its nets or on its flops' clock leaves explains it,
-# the recovery looks this many gates behind the side inputs of the path's gates (the 1 GHz grade
-# sets 3; at 900 MHz no path needed it)
-set recover_side_depth 0
-# Swapped cells looked up by the database's names (see flow/recover.tcl); the 1 GHz grade sets 1
-set recover_db_names 0
+# the recovery looks this many gates behind the side inputs of the path's gates
+set recover_side_depth 3
+# Swapped cells looked up by the database's names (see flow/recover.tcl)
+set recover_db_names 1
 # Slack windows of the bulk passes, in ps
 set recover_windows {400 250 160 110 80 60 45 35}
 
@@ -188,8 +187,6 @@ if {$grade eq "1g"} {
   set slot_pins [file join [file dirname [file normalize [info script]]] .. grade slot_pins.tsv]
   set eco_base_flavour_swaps 1
   set route_closing_calls 2
-  set recover_side_depth 3
-  set recover_db_names 1
   set recover_guard $recover_guard_1g
 } elseif {$grade ne "900m"} {
   error "settings: unknown speed grade $grade"
@@ -224,8 +221,6 @@ if {$spares} {
   set slot_pins [file join [file dirname [file normalize [info script]]] .. grade slot_pins.tsv]
   set route_closing_calls 2
   set route_closing_wires 1
-  set recover_side_depth 3
-  set recover_db_names 1
   set recover_guard $recover_guard_sp
 }
 
