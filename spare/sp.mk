@@ -69,12 +69,13 @@ eco_sp-patch:
 	@test -f $(eco_fix_SYN_DIR)/dte_top.v || { echo "$(eco_fix_SYN_DIR) holds no netlist: run make eco_fix-synth first"; exit 1; }
 	$(call spare_patch,$(sp_PNR_DIR),$(eco_sp_PATCH_DIR))
 
-# The cluster plan, from the patch mapped with the timing of a routed sp layout. The plan is
-# committed as spare/cluster.tsv; run again on the layout that it gave, it must fit that cluster
-# (make spare-plan-check).
+# The cluster and budget plan, from the patch mapped with the timing of a routed sp layout. The
+# plan is committed as spare/cluster.tsv and spare/budget.tsv. Run again on the layout that it gave,
+# the patch must fit the cluster's count of every type.
+SP_BUDGET := spare/budget.tsv
 spare-plan: eco_sp-patch
 	$(PYTHON) spare/plan.py --patch $(eco_sp_PATCH_DIR)/patch.tsv --spare-masters $(SP_SPARE_MASTERS) \
-	  --output $(SP_CLUSTER)
+	  --output $(SP_CLUSTER) --budget $(SP_BUDGET)
 
 # Cells that the recovery keeps: the paths into what the change alters, and behind what it reads
 SP_KEEP := $(eco_sp_PATCH_DIR)/keep.txt
