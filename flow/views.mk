@@ -157,3 +157,17 @@ views-update: views
 	mkdir -p $(VIEW_COMMITTED_DIR)
 	cp $(VIEWS_DIR)/$(VIEW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner).lib) \
 	  $(VIEW_COMMITTED_DIR)/
+
+# After new layouts: each revision's abstract and models copied into views/, to be committed with
+# the layouts' run record before their sign-off (each layout must have been built)
+VIEW_UPDATE_REVISIONS := base eco fix eco_fix lp eco_lp 1g_lp eco_1g_lp sp_lp eco_sp
+base_VIEW_UPDATE :=
+eco_VIEW_UPDATE = PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=final
+eco_sp_VIEW_UPDATE = PNR_DIR=$(eco_sp_PNR_DIR) VIEWS_DIR=$(eco_sp_VIEWS_DIR) VIEW_REVISION=final_sp
+$(foreach revision,fix eco_fix lp eco_lp 1g_lp eco_1g_lp sp_lp,$(eval $(revision)_VIEW_UPDATE = \
+  PNR_DIR=$$($(revision)_PNR_DIR) VIEWS_DIR=$$($(revision)_VIEWS_DIR) VIEW_REVISION=$$($(revision)_VIEW_REVISION) \
+  $$($(revision)_VIEW_ENV)))
+
+.PHONY: $(addprefix views-update-,$(VIEW_UPDATE_REVISIONS))
+$(addprefix views-update-,$(VIEW_UPDATE_REVISIONS)): views-update-%:
+	$(MAKE) views-update $($*_VIEW_UPDATE)
