@@ -446,9 +446,9 @@ prefix, among them one found while the grade was built.
        no swapped cell explains stops it. At 1 GHz it stopped: the swap record is keyed by the
        database's names, which escape brackets, and the timer's are not, so a swapped flop inside
        ``g_bank[5]`` never explained its own path.
-     - The grade escapes the names (``recover_db_names``) and looks three gates behind side inputs
-       (``recover_side_depth``); both stay off at 900 MHz, so the 1.2 revisions rebuild as
-       released. The guard band is derived on the grade's own layouts and must be at least 10 ps.
+     - The recovery escapes the names (``recover_db_names``) and looks three gates behind side
+       inputs (``recover_side_depth``), at every grade since the set count change. The guard band is
+       derived on the grade's own layouts and must be at least 10 ps.
      - ``make 1g_lp-recovery-check`` and ``make eco_1g_lp-recovery-check``, ``make guard-band-1g``
        (run S15).
    * - HZ-5
@@ -456,10 +456,10 @@ prefix, among them one found while the grade was built.
      - The 1.2 recovery at 900 MHz has the same name look-up: a swapped cell whose name holds a
        bracket never explains a failing path there either, and the loop steps back other cells of
        the path instead.
-     - Left as released, so that the 1.2 revisions rebuild exactly; their results hold every
-       floor, which the recovery's rules check.
-     - ``make lp-recovery-check`` and ``make eco_lp-recovery-check`` (run S15). Listed as a known
-       weakness.
+     - Mended with the set count change: on the new 1.1 layout the 900 MHz recovery stopped at its
+       first window with 165 endpoints below their floor and no swapped cell found on their paths,
+       so both settings of HZ-4 now hold at every grade.
+     - ``make lp-recovery-check`` and ``make eco_lp-recovery-check`` (run S22).
 
 Release 1.4: spare cells and a metal-only ECO
 ---------------------------------------------

@@ -1422,9 +1422,9 @@ and no swapped cell found on their paths (``g_bank[5]`` RAM write data at -6.1 p
 is keyed by the database's names, which escape brackets, and the timer's names are not: a swapped
 flop such as ``g_bank[5].u_bank.scan_bit_valid_q`` never explained its own path. The grade escapes
 the names (``recover_db_names``) and, where nothing else explains a path, looks three gates behind
-the side inputs of its gates (``recover_side_depth``). At 900 MHz both stay off, so the 1.2
-revisions rebuild as released; there the loop settled all the same, by stepping back other cells of
-the same paths. With both, the recovery of the layouts of record swapped 7,480 cells of ``1g`` and
+the side inputs of its gates (``recover_side_depth``). Both now hold at every grade: the 900 MHz
+recovery of the layouts after the set count change stopped without them in the same way (run S22).
+With both, the recovery of the layouts of record swapped 7,480 cells of ``1g`` and
 7,565 of ``eco_1g`` and took leakage at SS from 335.70 to 179.78 uW and from 342.42 to 181.20 uW,
 46.4% and 47.1% less (runs G3 and S15). On the first layouts it had swapped 7,260 and 7,290 cells
 and taken leakage at SS from 311.04 to 159.58 uW and from 314.35 to 161.55 uW, 48.7% and 48.6% less

@@ -40,9 +40,10 @@ GLUE = {
 SHARED = {}
 FORCED = {}
 EXAMPLES = []
-# Points that the proof found different in two attempts in a row. The simulated patterns do not
-# tell the base net that a mend would reuse from the one it needs, so no mend may reach them, and
-# their cones are copied from the revised netlist instead.
+# Points that the proof found different, all of them and no other, in two attempts in a row: the
+# added examples did not help, since the simulated patterns do not tell the base net that a mend
+# would reuse from the one it needs. No mend may reach them, and their cones are copied from the
+# revised netlist instead.
 STUBBORN = set()
 SEED = 20261221
 GROUP_BITS = BITS // 8
@@ -871,7 +872,8 @@ def main():
         unsettled = [point for point, example in found.items() if example is None]
         if unsettled:
             raise ValueError(f"the solver settled no answer at {unsettled[:3]}")
-        STUBBORN.update(set(found) & previous)
+        if set(found) == previous:
+            STUBBORN.update(found)
         previous = set(found)
         EXAMPLES.extend(list(found.values())[:EXAMPLES_PER_ATTEMPT])
         left = sorted(found)
