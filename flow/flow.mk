@@ -42,8 +42,8 @@ route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 gds: $(PNR_DIR)/6_final.gds
 
-# A grade that shares a slot names the table of its pins in PNR_SLOT_PINS (flow/settings.tcl reads it).
-PNR_SLOT_PINS ?=
+# The table of the slot's pins, which flow/settings.tcl names for every layout
+PNR_SLOT_PINS ?= grade/slot_pins.tsv
 $(PNR_DIR)/1_floorplan.odb: $(call stamps,$(PNR_NETLIST) $(FLOW_COMMON) \
   flow/floorplan.tcl flow/macros.tcl flow/fences.tcl flow/pins.tcl $(PNR_SLOT_PINS))
 	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))

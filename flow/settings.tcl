@@ -170,21 +170,18 @@ foreach vt {R L SL} {
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Speed grade
-# The 900 MHz grade sizes its core from the netlist. The 1 GHz grade (DTE_GRADE=1g) takes the 1.x
-# outline as it stands, core 278.100 x 186.840 um at a margin of 2.16 um, so that either grade fits
-# the same slot, and keeps its own guard band for the leakage recovery (Specification, 1 GHz speed
-# grade).
+# Speed grade and slot
+# Every layout takes the slot's outline, core 278.100 x 186.840 um at a margin of 2.16 um, and the
+# slot's pins, so that every revision fits the same slot. The 1 GHz grade (DTE_GRADE=1g) keeps its
+# own guard band for the leakage recovery (Specification, 1 GHz speed grade).
 set grade [expr {[info exists ::env(DTE_GRADE)] ? $::env(DTE_GRADE) : "900m"}]
-set core_size {}
-# Table of the slot's pins (flow/slot_pins.tcl), which the 1 GHz grade reads in place of placing them
-set slot_pins {}
+set core_size {278.100 186.840}
+# Table of the slot's pins (flow/slot_pins.tcl), read in place of placing them
+set slot_pins [file join [file dirname [file normalize [info script]]] .. grade slot_pins.tsv]
 # An ECO on a routed database may change the threshold voltage of base cells in place (same
 # footprint and pins, no move), where new paths still miss setup after repair of the new cells.
 set eco_base_flavour_swaps 0
 if {$grade eq "1g"} {
-  set core_size {278.100 186.840}
-  set slot_pins [file join [file dirname [file normalize [info script]]] .. grade slot_pins.tsv]
   set eco_base_flavour_swaps 1
   set route_closing_calls 2
   set recover_guard $recover_guard_1g
@@ -193,7 +190,7 @@ if {$grade eq "1g"} {
 }
 
 # Spare cells (DTE_SPARES=1): a base-layer set that can take the final revision as a metal-only
-# change. The layout takes the slot's outline and pins, as the 1 GHz grade does, and places spare
+# change. The layout places spare
 # groups on a grid after the first global placement, with a cluster for the final revision beside
 # the claim queue and the issue sequencer (Specification, Release 1.4).
 set spares [expr {[info exists ::env(DTE_SPARES)] ? $::env(DTE_SPARES) : 0}]
@@ -217,8 +214,6 @@ if {$spares} {
   if {$grade ne "900m"} {
     error "settings: spares are planned for the 900 MHz grade only"
   }
-  set core_size {278.100 186.840}
-  set slot_pins [file join [file dirname [file normalize [info script]]] .. grade slot_pins.tsv]
   set route_closing_calls 2
   set route_closing_wires 1
   set recover_guard $recover_guard_sp
