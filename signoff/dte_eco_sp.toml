@@ -142,7 +142,7 @@ max = 400
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 522
+max = 493
 # END spare/rerouted.py
 
 # Hand-off views
