@@ -563,8 +563,8 @@ starting utilization, which leaves room for scan, the clock tree and repair.
 
 The first floorplan was made by the flow from the first flat synthesis of the whole block
 (``IN_FLIGHT`` = 36). That netlist is an estimate before any repair, with the clock still missed by
-433 ps, so its area will grow. The flow computes the outline from the netlist it reads in the same
-way, and never lets it fall below what the two rows of banks and the buffer macros need.
+433 ps, so its area will grow. The release 1.0 flow computed the outline from the netlist it read
+in the same way; every layout now takes the slot's outline and pins (see The slot).
 
 The height is rounded to whole rows of 0.27 um in the flow.
 
@@ -1332,12 +1332,16 @@ the clock: 3.33 and 4.44 mW at 1 GHz (``signoff/dte_1g.limits.toml``; Design rev
 The slot
 ~~~~~~~~
 
-The 900 MHz flow sizes its core from the netlist. The 1 GHz flow takes the 1.x outline as it stands
-(core 278.100 x 186.840 um at a margin of 2.16 um, die 282.42 x 191.16 um), after checking that it
-holds the macros on whole rows and sites, and ``signoff/dte_1g.toml`` keeps ``ports``, ``pins``,
+Every layout takes the 1.x outline as it stands (core 278.100 x 186.840 um at a margin of 2.16 um,
+die 282.42 x 191.16 um), which holds the macros on whole rows and sites, and places its signal
+ports from the slot's table (``grade/slot_pins.tsv``, written from the routed ``dte_fix`` of
+release 1.3). ``signoff/dte_1g.toml`` and ``signoff/dte_sp.toml`` keep ``ports``, ``pins``,
 ``pin_order`` and ``outline`` with ``[frozen]`` against the routed ``dte_fix`` layout, the slot that
-both grades share (Design review SG-3). The starting utilization in that outline is 52.1%, within
-the floorplan check's band around 52%; the cells fit with no change of the outline.
+both grades share (Design review SG-3). Until the set count change the 900 MHz flow sized its core
+from the netlist; with the merged-set registers gone, that gave a die 1.2 um narrower, which broke
+the slot, and a base that the router left with 1,589 markers (run S22), so the 900 MHz grade takes
+the slot as well. The starting utilization in that outline is about 52%, within the floorplan
+check's band.
 
 Scan enable at speed
 ~~~~~~~~~~~~~~~~~~~~
