@@ -99,7 +99,12 @@ die and core outline with the same pins as the 900 MHz revisions, so either grad
 
 Take the grade of the stack's ``core_clk``: a 900 MHz stack takes ``dte_lp`` or ``dte_eco_lp``, a
 1 GHz stack ``dte_1g`` or ``dte_eco_1g``; within a grade, the base function until the final-epoch
-protocol is approved, and the final revision after that. A 900 MHz revision must not be clocked at
+protocol is approved, and the final revision after that. Every revision is built from the RTL in which
+each bank's set count drops merged sets in the cycle of their read, so copying keeps up while both
+ports log at full rate (Interface, Throughput, ``load_copy_rate_pct``), and every layout takes the
+slot's outline and pins (run S22). ``dte_eco_1g`` misses setup at SS on its new layout
+(``signoff/pending``) and is not signed off: a 1 GHz stack that needs the final-epoch protocol waits
+for it. A 900 MHz revision must not be clocked at
 1 GHz. Both grades have the same die (282.42 x 191.16 um), core, pins, pin order and supply mesh
 (``[frozen]`` of ``signoff/dte_1g.toml`` against ``dte_fix``), so the parent's floorplan and
 routing need no change. They differ in these points:

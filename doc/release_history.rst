@@ -3,8 +3,10 @@ Release history
 
 The README gives the revisions to hand off now. This document keeps what it said at release 1.2
 (commit a876bc2): the status of the six 900 MHz revisions, their targets table with every figure and
-its run, and the notes of releases 1.0, 1.1 and 1.2. The 1.0, 1.1 and 1.2 revisions stay as
-delivered and rebuild exactly; runs S15 and S17 rebuilt all six with figures equal to these (``runs/``).
+its run, and the notes of releases 1.0, 1.1 and 1.2; and the targets of releases 1.4 and 1.3 as the
+README gave them at commit a0a7cce. These figures are those of the releases as delivered, at their
+commits: since run S22 every revision is built from the RTL with the bank's exact set count, in the
+slot's outline (Specification, Set queue sizing and The slot).
 
 Status at release 1.2
 ---------------------
@@ -544,3 +546,147 @@ figures equal those of S15 (commit 2731daa); the release runs of the 1.3 pair ar
      - as ``dte_fix`` (``[frozen]`` ports, pins, pin order, outline)
      - as ``1g`` (``[frozen]``, tree and placement too)
      - S17
+
+Releases 1.4 and 1.3 before the set count change
+------------------------------------------------
+
+The README's targets at commit a0a7cce: the 1.4 pair at 900 MHz (run S20) and the 1.3 pair at 1 GHz
+(run S17). In the Run column the first run gives the 1.4 figures and the second the 1.3 ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 14 14 14 14 8
+
+   * - Target
+     - Specification
+     - ``dte_sp`` (1.4, 900 MHz)
+     - ``dte_eco_sp`` (1.4, not signed off)
+     - ``dte_1g`` (1.3, 1 GHz)
+     - ``dte_eco_1g`` (1.3, 1 GHz)
+     - Run
+   * - Setup WNS at SS / TT / FF, functional mode (TNS 0 everywhere but ``dte_eco_sp`` at SS, -3.42 ns)
+     - slack >= 0 at 1.111 ns (900 MHz) or 1.000 ns (1 GHz), 5% OCV
+     - +24.4 / +233.9 / +326.8 ps
+     - -255.2 / +158.3 / +325.5 ps (open: 34 endpoints at SS)
+     - +25.5 / +177.9 / +249.5 ps
+     - +25.5 / +179.1 / +249.2 ps
+     - S20; S17
+   * - Hold WNS at SS / TT / FF
+     - 8 ps uncertainty, slack >= 0
+     - +40.4 / +19.7 / +11.4 ps
+     - +37.9 / +21.3 / +10.4 ps
+     - +42.2 / +23.6 / +13.4 ps
+     - +41.8 / +24.1 / +13.9 ps
+     - S20; S17
+   * - Shift mode at 100 MHz, setup / hold WNS at SS
+     - slack >= 0, ``scan_en`` within 1.0 ns
+     - +163.1 / +40.4 ps
+     - +163.1 / +37.9 ps
+     - +99.4 / +42.2 ps
+     - +99.4 / +41.8 ps
+     - S20; S17
+   * - Endpoints within 10 ps / 35 ps of zero, setup at SS
+     - for the record
+     - 0 / 43
+     - 37 / 82
+     - 0 / 156
+     - 0 / 157
+     - S20; S17 (``timing/func/SS/sta.tsv``)
+   * - Standard cells, synthesized / routed; utilization at the start
+     - about 48,000 (ceiling 96,000); about 52% at the start
+     - 60,847 / 70,867 with 1,834 spares; 51.8% at the floorplan, 54.0% placed with spares
+     - as ``dte_sp``: no cell added, removed or moved
+     - 61,741 / 70,120; 52.1%
+     - 63,129 / 70,234; 52.1%
+     - S20; S17
+   * - ECO size, cells added or moved
+     - at most 400
+     - 0 (masters only; 12,180 resized)
+     - 0 (219 spares taken, 25 gates tied off, 522 nets rerouted, 12 metal and via masks)
+     - 0 (masters only; 7,480 resized)
+     - 120 on ``1g`` (112 base cells swapped in place); recovery 0
+     - S20; S17
+   * - SLVT / LVT / RVT share of cells
+     - SLVT at most 28%
+     - 1.75% / 3.84% / 94.41%
+     - 1.75% / 3.84% / 94.41%
+     - 1.32% / 4.40% / 94.28%
+     - 1.34% / 4.46% / 94.20%
+     - S20; S17 (``make slvt``, leakage tables)
+   * - Standard-cell leakage at SS (TT)
+     - release 1.2: at least 40% under the start figure at SS
+     - 198.92 uW (21.70), 67.8% less than ``sp``; spares 3.47 uW (0.36)
+     - as ``dte_sp``
+     - 179.78 uW (18.48), 46.4% less than ``1g``
+     - 181.20 uW (18.65), 47.1% less than ``eco_1g``
+     - S20; S17 (``make X-recovery-check``)
+   * - Standard-cell power at full load, TT / SS; sign-off power at TT with SRAMs
+     - for the record
+     - 18.15 / 14.59 mW; 157.00 mW
+     - 18.21 / 14.64 mW; 157.05 mW
+     - 19.65 / 15.72 mW; 173.55 mW
+     - 19.67 / 15.75 mW; 173.57 mW
+     - S20; S17 (``make power-table``)
+   * - Disarmed-idle standard-cell power under traffic / quiet, SS (TT); nets unknown
+     - at most 15% at SS; unknown at most 2%
+     - 5.64% / 5.54% (3.90% / 3.81%); 0%; seed 2 the same
+     - 5.63% / 5.53% (3.89% / 3.80%); 0%; seed 2 the same
+     - 5.06% / 4.95% (3.60% / 3.50%); 0%; seed 2 the same
+     - 5.07% / 4.96% (3.60% / 3.49%); 0%; seed 2 the same
+     - S20; S17 (``make power-idle``, two seeds)
+   * - Static IR drop, worst rail, full load
+     - at most 2%
+     - 1.11%
+     - 1.11%
+     - 0.83%
+     - 0.83%
+     - S20; S17
+   * - Clock insertion at SS (core_clk) and skew
+     - for the record
+     - 236.0 to 257.7 ps, skew 21.7 ps; as ``sp``
+     - as ``dte_sp`` (clock nets held)
+     - 241.3 to 261.0 ps, skew 19.7 ps; as ``1g`` within 0.1 ps
+     - 241.3 to 261.0 ps, skew 19.7 ps; as ``eco_1g``
+     - S20; S17 (``make clock-table``)
+   * - Log rate; copy rate with 32-cycle and 36-cycle agents
+     - at least 99%; at least 95%
+     - 100.0%; 100.0%; not run
+     - 100.0%; 100.0%; not run
+     - 100.0%; 100.0%; 100.00%
+     - 100.0%; 100.0%; not run
+     - S20; S17 bench; ``make agents-36`` and ``agents-36-bad`` (CI)
+   * - Copy rate of the final pass
+     - at least 95% (final revisions)
+     - 100.00% (base function)
+     - 96.94%
+     - 100.00% (base function)
+     - 96.94%
+     - S20; S17, bench ``+rate=final``
+   * - Mutants caught (all / control)
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20 with the extra benches (S17); 28 and 18 by the bench alone (S18)
+     - 29 of 30, 20 of 20 with the extra benches (S17; MT-5 survives); 28 of 30, 18 of 20 by the bench alone (S18)
+     - S20; S17
+   * - Equivalence; scan shift; four-state reset
+     - proved; 16 chains; no unknown output
+     - proved; 16 of 16; none in 5 cases
+     - sign-off proved, project check inconclusive; 16 of 16; none in 5 cases
+     - proved; 16 of 16; none in 5 cases
+     - proved; 16 of 16; none in 5 cases
+     - S20; S17 (``make X-equivalence``, ``scan-shift``, ``reset-x-netlist``)
+   * - DRC, routing, LVS
+     - no marker, short or open
+     - none
+     - 5 router markers on M2 (open); DRC and LVS clean
+     - none
+     - none
+     - S20; S17
+   * - Die and pins
+     - one slot: 282.42 x 191.16 um, pins of ``dte_fix``
+     - as ``dte_fix`` (``[frozen]`` ports, pins, pin order, outline)
+     - as ``dte_sp`` (``[frozen]`` base layers, clock tree, M8, M9, V8)
+     - as ``dte_fix`` (``[frozen]`` ports, pins, pin order, outline)
+     - as ``1g`` (``[frozen]``, tree and placement too)
+     - S20; S17
