@@ -116,9 +116,9 @@ start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # BEGIN eco/frozen.py
 except = [
-    "_081353_", "_085778_", "hold11287", "hold11855", "hold13135", "hold13319",
+    "_063551_", "_080100_", "hold18028", "hold18418",
 ]
-reason = "the ECO adds no register, and removes 6 gates of the 1.0 layout that the revised logic leaves without a load (3 cells added by the patch, before repair)"
+reason = "the ECO adds no register, and removes 4 gates of the 1.0 layout that the revised logic leaves without a load (3 cells added by the patch, before repair)"
 # END eco/frozen.py
 
 # At most 400 cells may be added to the 1.0 layout or moved in it.
