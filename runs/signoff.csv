@@ -27,33 +27,34 @@ dte,synth_cells,62032
 dte,timed_endpoints,53948
 dte,wire_length_um,635464
 dte_1g,bench_copy_rate_pct,100
-dte_1g,bench_cycles,47227
+dte_1g,bench_cycles,67427
 dte_1g,bench_final_copy_rate_pct,100
-dte_1g,bench_final_restart_copy_rate_pct,99.36
+dte_1g,bench_final_restart_copy_rate_pct,99.44
 dte_1g,bench_final_restart_interval_cycles,2048
-dte_1g,bench_final_restart_net_rate_pct,99.36
+dte_1g,bench_final_restart_net_rate_pct,99.44
 dte_1g,bench_idle_end_ns,1825
 dte_1g,bench_idle_start_ns,25.1
+dte_1g,bench_load_copy_rate_pct,99.03
 dte_1g,bench_load_end_ns,23426
 dte_1g,bench_load_start_ns,3426.1
 dte_1g,bench_log_rate_pct,100
-dte_1g,bench_one_bank_log_rate_pct,98
+dte_1g,bench_one_bank_log_rate_pct,99.58
 dte_1g,bench_out_of_range_miscount,0
 dte_1g,bench_pass0_copy_rate_pct,100
 dte_1g,bench_stride_log_rate_pct,100
-dte_1g,cell_area_um2,9261.06
+dte_1g,cell_area_um2,9133.5
 dte_1g,core_area_um2,51960.2
 dte_1g,die_area_um2,53987.4
-dte_1g,excepted_endpoints,19700
+dte_1g,excepted_endpoints,19460
 dte_1g,exceptions,9
-dte_1g,hold_slack_ns,0.013429
+dte_1g,hold_slack_ns,0.005882
 dte_1g,max_delays_ns,1
 dte_1g,period_ns,1
-dte_1g,power_mw,173.547
-dte_1g,setup_slack_ns,0.025476
-dte_1g,synth_cells,61741
-dte_1g,timed_endpoints,54768
-dte_1g,wire_length_um,674391
+dte_1g,power_mw,173.253
+dte_1g,setup_slack_ns,0.017071
+dte_1g,synth_cells,62451
+dte_1g,timed_endpoints,54168
+dte_1g,wire_length_um,653188
 dte_eco,bench_copy_rate_pct,100
 dte_eco,bench_cycles,47228
 dte_eco,bench_final_copy_rate_pct,96.94
@@ -83,34 +84,35 @@ dte_eco,synth_cells,60856
 dte_eco,timed_endpoints,53953
 dte_eco,wire_length_um,641010
 dte_eco_1g,bench_copy_rate_pct,100
-dte_eco_1g,bench_cycles,47227
+dte_eco_1g,bench_cycles,67427
 dte_eco_1g,bench_final_copy_rate_pct,96.94
 dte_eco_1g,bench_final_restart_copy_rate_pct,95.84
 dte_eco_1g,bench_final_restart_interval_cycles,2048
 dte_eco_1g,bench_final_restart_net_rate_pct,87.69
 dte_eco_1g,bench_idle_end_ns,1825
 dte_eco_1g,bench_idle_start_ns,25.1
+dte_eco_1g,bench_load_copy_rate_pct,99.03
 dte_eco_1g,bench_load_end_ns,23426
 dte_eco_1g,bench_load_start_ns,3426.1
 dte_eco_1g,bench_log_rate_pct,100
-dte_eco_1g,bench_one_bank_log_rate_pct,98
+dte_eco_1g,bench_one_bank_log_rate_pct,99.58
 dte_eco_1g,bench_out_of_range_miscount,0
 dte_eco_1g,bench_pass0_copy_rate_pct,100
 dte_eco_1g,bench_stride_log_rate_pct,100
-dte_eco_1g,cell_area_um2,9272.91
+dte_eco_1g,cell_area_um2,9146.76
 dte_eco_1g,core_area_um2,51960.2
 dte_eco_1g,die_area_um2,53987.4
-dte_eco_1g,eco_cells_added_or_moved,120
-dte_eco_1g,excepted_endpoints,19702
+dte_eco_1g,eco_cells_added_or_moved,189
+dte_eco_1g,excepted_endpoints,19462
 dte_eco_1g,exceptions,9
-dte_eco_1g,hold_slack_ns,0.013927
+dte_eco_1g,hold_slack_ns,0.005719
 dte_eco_1g,max_delays_ns,1
 dte_eco_1g,period_ns,1
-dte_eco_1g,power_mw,173.571
-dte_eco_1g,setup_slack_ns,0.025475
-dte_eco_1g,synth_cells,63129
-dte_eco_1g,timed_endpoints,54773
-dte_eco_1g,wire_length_um,678119
+dte_eco_1g,power_mw,173.295
+dte_eco_1g,setup_slack_ns,-0.020333
+dte_eco_1g,synth_cells,62649
+dte_eco_1g,timed_endpoints,54173
+dte_eco_1g,wire_length_um,659470
 dte_eco_fix,bench_copy_rate_pct,100
 dte_eco_fix,bench_cycles,47228
 dte_eco_fix,bench_final_copy_rate_pct,96.94
@@ -141,34 +143,35 @@ dte_eco_fix,synth_cells,60991
 dte_eco_fix,timed_endpoints,53953
 dte_eco_fix,wire_length_um,641459
 dte_eco_lp,bench_copy_rate_pct,100
-dte_eco_lp,bench_cycles,47228
+dte_eco_lp,bench_cycles,67424
 dte_eco_lp,bench_final_copy_rate_pct,96.94
-dte_eco_lp,bench_final_restart_copy_rate_pct,96.18
+dte_eco_lp,bench_final_restart_copy_rate_pct,96.76
 dte_eco_lp,bench_final_restart_interval_cycles,2048
-dte_eco_lp,bench_final_restart_net_rate_pct,85.78
+dte_eco_lp,bench_final_restart_net_rate_pct,74.7
 dte_eco_lp,bench_idle_end_ns,2027.6
 dte_eco_lp,bench_idle_start_ns,27.8
+dte_eco_lp,bench_load_copy_rate_pct,98.18
 dte_eco_lp,bench_load_end_ns,26026.3
 dte_eco_lp,bench_load_start_ns,3806.3
 dte_eco_lp,bench_log_rate_pct,100
-dte_eco_lp,bench_one_bank_log_rate_pct,98.6
+dte_eco_lp,bench_one_bank_log_rate_pct,99.47
 dte_eco_lp,bench_out_of_range_miscount,0
 dte_eco_lp,bench_pass0_copy_rate_pct,100
 dte_eco_lp,bench_stride_log_rate_pct,100
-dte_eco_lp,cell_area_um2,9293.53
+dte_eco_lp,cell_area_um2,9166.37
 dte_eco_lp,core_area_um2,51960.2
 dte_eco_lp,die_area_um2,53987.4
-dte_eco_lp,excepted_endpoints,19374
+dte_eco_lp,excepted_endpoints,19134
 dte_eco_lp,exceptions,9
-dte_eco_lp,hold_slack_ns,0.011431
+dte_eco_lp,hold_slack_ns,0.010209
 dte_eco_lp,max_delays_ns,1
 dte_eco_lp,period_ns,1.111
-dte_eco_lp,power_mw,156.838
+dte_eco_lp,power_mw,156.002
 dte_eco_lp,recovery_cells_added_removed_or_moved,0
-dte_eco_lp,setup_slack_ns,0.030144
-dte_eco_lp,synth_cells,60991
-dte_eco_lp,timed_endpoints,53953
-dte_eco_lp,wire_length_um,641459
+dte_eco_lp,setup_slack_ns,0.027442
+dte_eco_lp,synth_cells,60995
+dte_eco_lp,timed_endpoints,53353
+dte_eco_lp,wire_length_um,622459
 dte_eco_sp,bench_copy_rate_pct,100
 dte_eco_sp,bench_cycles,47228
 dte_eco_sp,bench_final_copy_rate_pct,96.94
@@ -229,59 +232,61 @@ dte_fix,synth_cells,60847
 dte_fix,timed_endpoints,53948
 dte_fix,wire_length_um,635912
 dte_lp,bench_copy_rate_pct,100
-dte_lp,bench_cycles,47228
+dte_lp,bench_cycles,67424
 dte_lp,bench_final_copy_rate_pct,100
-dte_lp,bench_final_restart_copy_rate_pct,99.42
+dte_lp,bench_final_restart_copy_rate_pct,99.47
 dte_lp,bench_final_restart_interval_cycles,2048
-dte_lp,bench_final_restart_net_rate_pct,99.42
+dte_lp,bench_final_restart_net_rate_pct,99.47
 dte_lp,bench_idle_end_ns,2027.6
 dte_lp,bench_idle_start_ns,27.8
+dte_lp,bench_load_copy_rate_pct,98.18
 dte_lp,bench_load_end_ns,26026.3
 dte_lp,bench_load_start_ns,3806.3
 dte_lp,bench_log_rate_pct,100
-dte_lp,bench_one_bank_log_rate_pct,98.6
+dte_lp,bench_one_bank_log_rate_pct,99.47
 dte_lp,bench_out_of_range_miscount,0
 dte_lp,bench_pass0_copy_rate_pct,100
 dte_lp,bench_stride_log_rate_pct,100
-dte_lp,cell_area_um2,9282.24
+dte_lp,cell_area_um2,9135.03
 dte_lp,core_area_um2,51960.2
 dte_lp,die_area_um2,53987.4
-dte_lp,excepted_endpoints,19372
+dte_lp,excepted_endpoints,19132
 dte_lp,exceptions,9
-dte_lp,hold_slack_ns,0.011501
+dte_lp,hold_slack_ns,0.009883
 dte_lp,max_delays_ns,1
 dte_lp,period_ns,1.111
-dte_lp,power_mw,156.81
+dte_lp,power_mw,155.944
 dte_lp,recovery_cells_added_removed_or_moved,0
-dte_lp,setup_slack_ns,0.030144
-dte_lp,synth_cells,60847
-dte_lp,timed_endpoints,53948
-dte_lp,wire_length_um,635912
+dte_lp,setup_slack_ns,0.026994
+dte_lp,synth_cells,60955
+dte_lp,timed_endpoints,53348
+dte_lp,wire_length_um,611550
 dte_sp,bench_copy_rate_pct,100
-dte_sp,bench_cycles,47228
+dte_sp,bench_cycles,67424
 dte_sp,bench_final_copy_rate_pct,100
-dte_sp,bench_final_restart_copy_rate_pct,99.42
+dte_sp,bench_final_restart_copy_rate_pct,99.47
 dte_sp,bench_final_restart_interval_cycles,2048
-dte_sp,bench_final_restart_net_rate_pct,99.42
+dte_sp,bench_final_restart_net_rate_pct,99.47
 dte_sp,bench_idle_end_ns,2027.6
 dte_sp,bench_idle_start_ns,27.8
+dte_sp,bench_load_copy_rate_pct,98.18
 dte_sp,bench_load_end_ns,26026.3
 dte_sp,bench_load_start_ns,3806.3
 dte_sp,bench_log_rate_pct,100
-dte_sp,bench_one_bank_log_rate_pct,98.6
+dte_sp,bench_one_bank_log_rate_pct,99.47
 dte_sp,bench_out_of_range_miscount,0
 dte_sp,bench_pass0_copy_rate_pct,100
 dte_sp,bench_stride_log_rate_pct,100
-dte_sp,cell_area_um2,9371.48
+dte_sp,cell_area_um2,9256.49
 dte_sp,core_area_um2,51960.2
 dte_sp,die_area_um2,53987.4
-dte_sp,excepted_endpoints,19568
+dte_sp,excepted_endpoints,19328
 dte_sp,exceptions,9
-dte_sp,hold_slack_ns,0.01141
+dte_sp,hold_slack_ns,0.015319
 dte_sp,max_delays_ns,1
 dte_sp,period_ns,1.111
-dte_sp,power_mw,156.997
-dte_sp,setup_slack_ns,0.024438
-dte_sp,synth_cells,60847
-dte_sp,timed_endpoints,54242
-dte_sp,wire_length_um,636421
+dte_sp,power_mw,156.539
+dte_sp,setup_slack_ns,0.02684
+dte_sp,synth_cells,60955
+dte_sp,timed_endpoints,53642
+dte_sp,wire_length_um,645274
