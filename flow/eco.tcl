@@ -387,16 +387,20 @@ if {$eco_base_flavour_swaps} {
   source [file dirname [info script]]/cell_classes.tcl
 }
 # Base cells on paths that still miss the margin take the next faster flavour, one step a pass,
-# until no path misses or no cell on them can go faster. Only flops, the inverters behind them,
-# port buffers and logic may change; clock, synchronizer and hold cells keep their masters.
+# until no path misses or no cell on them can go faster. A pass takes every path under the margin
+# to each endpoint, not only the worst one: where tens of paths meet at one endpoint, a pass that
+# mends only the worst leaves the next, and the passes run out before the endpoint is met. The
+# leakage recovery after the ECO takes back the steps that paths with slack do not need. Only
+# flops, the inverters behind them, port buffers and logic may change; clock, synchronizer and hold
+# cells keep their masters.
 proc swap_base_flavours {} {
   set classes [classify_cells]
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  for {set pass 1} {$pass <= 8} {incr pass} {
     set step [dict create]
-    set missing 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    set ends [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1000 \
                         -unique_paths_to_endpoint -slack_max $::eco_setup_margin] {
-      incr missing
+      dict set ends [get_full_name [get_property $path_end endpoint]] 1
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
@@ -425,7 +429,7 @@ proc swap_base_flavours {} {
       }
       incr swapped
     }
-    puts "flavour pass $pass: $missing endpoints under [format %.0f $::eco_setup_margin] ps, $swapped base cells one step faster"
+    puts "flavour pass $pass: [dict size $ends] endpoints under [format %.0f $::eco_setup_margin] ps, $swapped base cells one step faster"
     if {$swapped == 0} break
   }
 }
