@@ -122,10 +122,20 @@ ECO_SIGNOFF_SCRIPT_FILES := SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(
 eco-signoff: eco-final
 	$(MAKE) eco-checks
 
+# The frozen table's except list, written from the patch into the sign-off configuration
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen:
+	$(PYTHON) eco/frozen.py --patch $(ECO_PATCH_DIR)/patch.tsv --config signoff/dte_eco.toml --write
+
+eco-frozen-check:
+	$(PYTHON) eco/frozen.py --patch $(ECO_PATCH_DIR)/patch.tsv --config signoff/dte_eco.toml
+
 .PHONY: eco-checks
 
 eco-checks:
 	status=0; \
+	$(MAKE) eco-frozen-check || status=1; \
 	$(MAKE) views PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_REVISION=final || status=1; \
 	$(SIGNOFF) run signoff/dte_eco.toml -D layout=$(ECO_PNR_DIR) -D base=$(ECO_BASE_DIR) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_OPTIONS) || status=1; \
