@@ -200,7 +200,11 @@ proc path_cells {path_end} {
   return [dict keys $cells]
 }
 
-proc failing_cells {delay} {
+# A round steps back the swapped cells of the worst path below its floor at each endpoint. Where
+# tens of paths meet near the worst at one endpoint, stepping back one path a round does not
+# settle it, so from round recover_narrow_rounds on every path under the floor to a failing
+# endpoint steps back.
+proc failing_cells {delay wide} {
   set cells [dict create]
   set floor_proc [expr {$delay eq "max" ? "setup_floor" : "hold_floor"}]
   set limit [expr {$delay eq "max" ? $::recover_guard : $::hold_margin}]
@@ -208,13 +212,22 @@ proc failing_cells {delay} {
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
                       -unique_paths_to_endpoint -slack_max $limit] {
     set endpoint [get_full_name [get_property $path_end endpoint]]
-    if {[get_property $path_end slack] >= [$floor_proc $endpoint]} continue
+    set floor [$floor_proc $endpoint]
+    if {[get_property $path_end slack] >= $floor} continue
     incr count
     if {$::verbose} {
-      puts [format "  %s %s slack %.2f floor %.2f" $delay $endpoint [get_property $path_end slack] [$floor_proc $endpoint]]
+      puts [format "  %s %s slack %.2f floor %.2f" $delay $endpoint [get_property $path_end slack] $floor]
     }
-    foreach name [path_cells $path_end] {
-      dict set cells $name 1
+    set path_ends [list $path_end]
+    if {$wide} {
+      set path_ends [find_timing_paths -path_delay $delay -to [get_property $path_end endpoint] \
+                       -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint -slack_max $floor]
+    }
+    foreach path_end $path_ends {
+      if {[get_property $path_end slack] >= $floor} continue
+      foreach name [path_cells $path_end] {
+        dict set cells $name 1
+      }
     }
   }
   return [list $count [dict keys $cells]]
@@ -255,8 +268,9 @@ proc settle {label} {
   set round 0
   while 1 {
     incr round
-    lassign [failing_cells max] setup_failing setup_cells
-    lassign [failing_cells min] hold_failing hold_cells
+    set wide [expr {$round >= $::recover_narrow_rounds}]
+    lassign [failing_cells max $wide] setup_failing setup_cells
+    lassign [failing_cells min $wide] hold_failing hold_cells
     set cells [lsort -unique [concat $setup_cells $hold_cells [limit_cells]]]
     puts [format "%s round %d: %d setup and %d hold endpoints below the floor, %d cells step back" \
             $label $round $setup_failing $hold_failing [llength $cells]]

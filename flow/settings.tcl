@@ -148,6 +148,10 @@ set recover_setup_drift 0.5
 set recover_side_depth 3
 # Swapped cells looked up by the database's names (see flow/recover.tcl)
 set recover_db_names 1
+# Rounds of a settling step that step back only the worst path of each endpoint below its floor;
+# later rounds take every path under the floor to it (flow/recover.tcl). No recovery of run S22
+# settled in more than 18 rounds.
+set recover_narrow_rounds 20
 # Slack windows of the bulk passes, in ps
 set recover_windows {400 250 160 110 80 60 45 35}
 
