@@ -460,6 +460,16 @@ prefix, among them one found while the grade was built.
        first window with 165 endpoints below their floor and no swapped cell found on their paths,
        so both settings of HZ-4 now hold at every grade.
      - ``make lp-recovery-check`` and ``make eco_lp-recovery-check`` (run S22).
+   * - HZ-6
+     - serious
+     - On the ``1g`` layout after the set count change, tens of paths from the hazard compare meet
+       at ``u_issue.free_slots[7]`` of ``eco_1g``. The ECO's flavour passes took the worst path of
+       each endpoint only and left -37.4 ps in the flow (-20.3 ps at sign-off); with those passes
+       mended, the recovery's settling, also one path an endpoint a round, stopped after 40 rounds.
+     - Each flavour pass takes every path under the margin to an endpoint, up to eight passes a
+       round; from its 20th round a settling step of the recovery steps back every path under the
+       floor to a failing endpoint (Specification, The ECO at 1 GHz and The plan of the recovery).
+     - ``make eco_1g-final``, ``make eco_1g_lp-final`` and the sign-off of ``dte_eco_1g`` (run S23).
 
 Release 1.4: spare cells and a metal-only ECO
 ---------------------------------------------

@@ -1157,6 +1157,10 @@ shift paths are timed together with functional ones.
    endpoint under its floor steps back the swapped cells on its worst path by one flavour, and
    where none of that path's own cells was swapped, the swapped loads on its nets and the swapped
    flops on its launch and capture clock leaves. It repeats until no endpoint is under its floor.
+   From the 20th round of a settling step (``recover_narrow_rounds``) every path under the floor
+   to a failing endpoint steps back, not only the worst: where tens of paths meet near the worst
+   at one endpoint, as at ``u_issue.free_slots[7]`` of ``eco_1g``, one path a round does not
+   settle it within the 40 rounds a step may take. The other recoveries settle within 18 rounds.
 2. Every cell still below RVT is then tried alone: it is swapped to RVT, the slack it uses is read
    at its output, and it is swapped back. The cells are taken in order of leakage saved per ps of
    slack used, each to RVT or else to LVT, and a swap stays only if the cell's paths keep the guard
@@ -1404,13 +1408,15 @@ before its recovery, so that the claim-queue paths find the base cells at their 
 (run G2), held base cells as at 900 MHz, repaired the new cells only and left -82.0 ps on 22
 endpoints (``u_claim.queue_wait``, through RVT base cells of ``u_issue.record_page``). The second
 lets the ECO change the flavour of base cells on the failing paths in place (same footprint and
-pins, no move): flops, the inverters behind them, port buffers and logic step one flavour faster, up
-to four passes, while clock, synchronizer and hold cells keep their masters. On the ``1g`` layout of
-record, whose pins come from the slot's table, it added 120 cells (103 from the patch, the rest
-repair), removed 6, moved none, swapped 112 base cells in place in four passes, and closed setup at
-SS with +26.4 ps in the flow's timing (run G2, rebuilt unchanged in S15 and S17). On the grade's
-first ``1g`` layout, whose pins the placer had placed, the same recipe added 110 cells and swapped
-102, for +12.1 ps (run G2). Equivalence with the patched RTL, the clock tree and ``[frozen]``
+pins, no move): flops, the inverters behind them, port buffers and logic on every path under the
+10 ps margin step one flavour faster, a pass at a time, up to eight passes a round, while clock,
+synchronizer and hold cells keep their masters. On the ``1g`` layout of record (run S22) the patch
+mends the allocate net with an OR and copies three full adders of the free-slot count behind it, so
+tens of paths from the hazard compare meet at ``u_issue.free_slots[7]``; passes that took only the
+worst path of each endpoint left -37.4 ps there. Taking every path under the margin, the ECO added
+232 cells (177 from the patch, the rest repair), removed 77, moved none, swapped 1,432 base cells in
+place, and closed setup at SS with +12.7 ps in the flow's timing and +16.6 ps in sign-off's, before
+the recovery (run S23). Equivalence with the patched RTL, the clock tree and ``[frozen]``
 against the ``1g`` database are checked as for the 900 MHz final revisions.
 
 Recovery at 1 GHz
