@@ -102,10 +102,10 @@ Take the grade of the stack's ``core_clk``: a 900 MHz stack takes ``dte_lp`` or 
 protocol is approved, and the final revision after that. Every revision is built from the RTL in which
 each bank's set count drops merged sets in the cycle of their read, so copying keeps up while both
 ports log at full rate (Interface, Throughput, ``load_copy_rate_pct``), and every layout takes the
-slot's outline and pins (run S22). ``dte_eco_1g`` misses setup at SS on its new layout
-(``signoff/pending``) and is not signed off: a 1 GHz stack that needs the final-epoch protocol waits
-for it. A 900 MHz revision must not be clocked at
-1 GHz. Both grades have the same die (282.42 x 191.16 um), core, pins, pin order and supply mesh
+slot's outline and pins (runs S22 and S23). The 900 MHz final revision, ``dte_eco_lp``, is signed
+off, but the ECO that made its layout from the base adds 498 cells against the specification's 400
+(``signoff/pending``, row ``dte_eco:goals``); the 1 GHz final revision, ``dte_eco_1g``, adds 232. A
+900 MHz revision must not be clocked at 1 GHz. Both grades have the same die (282.42 x 191.16 um), core, pins, pin order and supply mesh
 (``[frozen]`` of ``signoff/dte_1g.toml`` against ``dte_fix``), so the parent's floorplan and
 routing need no change. They differ in these points:
 

@@ -1188,11 +1188,14 @@ signoff run, taking sign-off's worse slack of its two modes, since the flow time
 
 .. include:: generated/guard_band.rst
 
-The largest excess is on the device port's input path, whose budget sign-off counts from its own
-mean clock arrival. The band is the larger of 10 ps and that excess rounded up, 25 ps
-(``recover_guard`` in ``flow/settings.tcl``), and ``make guard-band`` fails if the setting is
-smaller than the band that the run derives. Elsewhere the flow reads worse than sign-off, by up to
-730 ps where the free ``scan_en`` joins paths that sign-off splits between its two modes.
+The band is the larger of 10 ps and the largest excess rounded up. On the 1.1 layouts before the
+set count change the largest excess, 24.6 ps, lay on the device port's input path, whose budget
+sign-off counts from its own mean clock arrival, and the band was set to 25 ps (``recover_guard``
+in ``flow/settings.tcl``). On the layouts in the slot (table above, run S23) the largest excess is
+8.6 ps, so the derived band is 10 ps and the recovery keeps 25 ps; ``make guard-band`` fails if the
+setting is smaller than the band that the run derives. Elsewhere the flow reads worse than
+sign-off, by up to 763 ps where the free ``scan_en`` joins paths that sign-off splits between its
+two modes.
 
 The risk of this step is a wall of paths just above the band. The recovery's tables give the
 endpoints under 10 ps, under the band, and within 10 ps above it, before and after.

@@ -1,31 +1,32 @@
 name,figure,value
 dte,bench_copy_rate_pct,100
-dte,bench_cycles,47228
+dte,bench_cycles,67424
 dte,bench_final_copy_rate_pct,100
-dte,bench_final_restart_copy_rate_pct,99.42
+dte,bench_final_restart_copy_rate_pct,99.47
 dte,bench_final_restart_interval_cycles,2048
-dte,bench_final_restart_net_rate_pct,99.42
+dte,bench_final_restart_net_rate_pct,99.47
 dte,bench_idle_end_ns,2027.6
 dte,bench_idle_start_ns,27.8
+dte,bench_load_copy_rate_pct,98.18
 dte,bench_load_end_ns,26026.3
 dte,bench_load_start_ns,3806.3
 dte,bench_log_rate_pct,100
-dte,bench_one_bank_log_rate_pct,98.6
+dte,bench_one_bank_log_rate_pct,99.47
 dte,bench_pass0_copy_rate_pct,100
 dte,bench_stride_log_rate_pct,100
-dte,cell_area_um2,9282.43
+dte,cell_area_um2,9135.04
 dte,core_area_um2,51960.2
 dte,die_area_um2,53987.4
-dte,excepted_endpoints,19372
+dte,excepted_endpoints,19132
 dte,exceptions,9
-dte,hold_slack_ns,0.011399
+dte,hold_slack_ns,0.010082
 dte,max_delays_ns,1
 dte,period_ns,1.111
-dte,power_mw,156.936
-dte,setup_slack_ns,0.046298
-dte,synth_cells,62032
-dte,timed_endpoints,53948
-dte,wire_length_um,635464
+dte,power_mw,156.088
+dte,setup_slack_ns,0.093291
+dte,synth_cells,61069
+dte,timed_endpoints,53348
+dte,wire_length_um,611374
 dte_1g,bench_copy_rate_pct,100
 dte_1g,bench_cycles,67427
 dte_1g,bench_final_copy_rate_pct,100
@@ -56,33 +57,34 @@ dte_1g,synth_cells,62451
 dte_1g,timed_endpoints,54168
 dte_1g,wire_length_um,653188
 dte_eco,bench_copy_rate_pct,100
-dte_eco,bench_cycles,47228
+dte_eco,bench_cycles,67424
 dte_eco,bench_final_copy_rate_pct,96.94
-dte_eco,bench_final_restart_copy_rate_pct,96.18
+dte_eco,bench_final_restart_copy_rate_pct,96.76
 dte_eco,bench_final_restart_interval_cycles,2048
-dte_eco,bench_final_restart_net_rate_pct,85.78
+dte_eco,bench_final_restart_net_rate_pct,74.7
 dte_eco,bench_idle_end_ns,2027.6
 dte_eco,bench_idle_start_ns,27.8
+dte_eco,bench_load_copy_rate_pct,98.18
 dte_eco,bench_load_end_ns,26026.3
 dte_eco,bench_load_start_ns,3806.3
 dte_eco,bench_log_rate_pct,100
-dte_eco,bench_one_bank_log_rate_pct,98.6
+dte_eco,bench_one_bank_log_rate_pct,99.47
 dte_eco,bench_pass0_copy_rate_pct,100
 dte_eco,bench_stride_log_rate_pct,100
-dte_eco,cell_area_um2,9293.66
+dte_eco,cell_area_um2,9166.39
 dte_eco,core_area_um2,51960.2
 dte_eco,die_area_um2,53987.4
-dte_eco,eco_cells_added_or_moved,115
-dte_eco,excepted_endpoints,19374
+dte_eco,eco_cells_added_or_moved,498
+dte_eco,excepted_endpoints,19134
 dte_eco,exceptions,9
-dte_eco,hold_slack_ns,0.011393
+dte_eco,hold_slack_ns,0.009879
 dte_eco,max_delays_ns,1
 dte_eco,period_ns,1.111
-dte_eco,power_mw,156.962
-dte_eco,setup_slack_ns,0.041976
-dte_eco,synth_cells,60856
-dte_eco,timed_endpoints,53953
-dte_eco,wire_length_um,641010
+dte_eco,power_mw,156.147
+dte_eco,setup_slack_ns,0.093291
+dte_eco,synth_cells,61183
+dte_eco,timed_endpoints,53353
+dte_eco,wire_length_um,622278
 dte_eco_1g,bench_copy_rate_pct,100
 dte_eco_1g,bench_cycles,67427
 dte_eco_1g,bench_final_copy_rate_pct,96.94
@@ -99,49 +101,50 @@ dte_eco_1g,bench_one_bank_log_rate_pct,99.58
 dte_eco_1g,bench_out_of_range_miscount,0
 dte_eco_1g,bench_pass0_copy_rate_pct,100
 dte_eco_1g,bench_stride_log_rate_pct,100
-dte_eco_1g,cell_area_um2,9146.76
+dte_eco_1g,cell_area_um2,9149.69
 dte_eco_1g,core_area_um2,51960.2
 dte_eco_1g,die_area_um2,53987.4
-dte_eco_1g,eco_cells_added_or_moved,189
+dte_eco_1g,eco_cells_added_or_moved,232
 dte_eco_1g,excepted_endpoints,19462
 dte_eco_1g,exceptions,9
-dte_eco_1g,hold_slack_ns,0.005719
+dte_eco_1g,hold_slack_ns,0.005466
 dte_eco_1g,max_delays_ns,1
 dte_eco_1g,period_ns,1
-dte_eco_1g,power_mw,173.295
-dte_eco_1g,setup_slack_ns,-0.020333
+dte_eco_1g,power_mw,173.306
+dte_eco_1g,setup_slack_ns,0.01707
 dte_eco_1g,synth_cells,62649
 dte_eco_1g,timed_endpoints,54173
-dte_eco_1g,wire_length_um,659470
+dte_eco_1g,wire_length_um,659556
 dte_eco_fix,bench_copy_rate_pct,100
-dte_eco_fix,bench_cycles,47228
+dte_eco_fix,bench_cycles,67424
 dte_eco_fix,bench_final_copy_rate_pct,96.94
-dte_eco_fix,bench_final_restart_copy_rate_pct,96.18
+dte_eco_fix,bench_final_restart_copy_rate_pct,96.76
 dte_eco_fix,bench_final_restart_interval_cycles,2048
-dte_eco_fix,bench_final_restart_net_rate_pct,85.78
+dte_eco_fix,bench_final_restart_net_rate_pct,74.7
 dte_eco_fix,bench_idle_end_ns,2027.6
 dte_eco_fix,bench_idle_start_ns,27.8
+dte_eco_fix,bench_load_copy_rate_pct,98.18
 dte_eco_fix,bench_load_end_ns,26026.3
 dte_eco_fix,bench_load_start_ns,3806.3
 dte_eco_fix,bench_log_rate_pct,100
-dte_eco_fix,bench_one_bank_log_rate_pct,98.6
+dte_eco_fix,bench_one_bank_log_rate_pct,99.47
 dte_eco_fix,bench_out_of_range_miscount,0
 dte_eco_fix,bench_pass0_copy_rate_pct,100
 dte_eco_fix,bench_stride_log_rate_pct,100
-dte_eco_fix,cell_area_um2,9293.53
+dte_eco_fix,cell_area_um2,9166.37
 dte_eco_fix,core_area_um2,51960.2
 dte_eco_fix,die_area_um2,53987.4
 dte_eco_fix,eco_cells_added_or_moved,4
-dte_eco_fix,excepted_endpoints,19374
+dte_eco_fix,excepted_endpoints,19134
 dte_eco_fix,exceptions,9
-dte_eco_fix,hold_slack_ns,0.011443
+dte_eco_fix,hold_slack_ns,0.009842
 dte_eco_fix,max_delays_ns,1
 dte_eco_fix,period_ns,1.111
-dte_eco_fix,power_mw,156.962
-dte_eco_fix,setup_slack_ns,0.041968
-dte_eco_fix,synth_cells,60991
-dte_eco_fix,timed_endpoints,53953
-dte_eco_fix,wire_length_um,641459
+dte_eco_fix,power_mw,156.147
+dte_eco_fix,setup_slack_ns,0.093291
+dte_eco_fix,synth_cells,60995
+dte_eco_fix,timed_endpoints,53353
+dte_eco_fix,wire_length_um,622459
 dte_eco_lp,bench_copy_rate_pct,100
 dte_eco_lp,bench_cycles,67424
 dte_eco_lp,bench_final_copy_rate_pct,96.94
@@ -203,34 +206,35 @@ dte_eco_sp,synth_cells,60991
 dte_eco_sp,timed_endpoints,54244
 dte_eco_sp,wire_length_um,641348
 dte_fix,bench_copy_rate_pct,100
-dte_fix,bench_cycles,47228
+dte_fix,bench_cycles,67424
 dte_fix,bench_final_copy_rate_pct,100
-dte_fix,bench_final_restart_copy_rate_pct,99.42
+dte_fix,bench_final_restart_copy_rate_pct,99.47
 dte_fix,bench_final_restart_interval_cycles,2048
-dte_fix,bench_final_restart_net_rate_pct,99.42
+dte_fix,bench_final_restart_net_rate_pct,99.47
 dte_fix,bench_idle_end_ns,2027.6
 dte_fix,bench_idle_start_ns,27.8
+dte_fix,bench_load_copy_rate_pct,98.18
 dte_fix,bench_load_end_ns,26026.3
 dte_fix,bench_load_start_ns,3806.3
 dte_fix,bench_log_rate_pct,100
-dte_fix,bench_one_bank_log_rate_pct,98.6
+dte_fix,bench_one_bank_log_rate_pct,99.47
 dte_fix,bench_out_of_range_miscount,0
 dte_fix,bench_pass0_copy_rate_pct,100
 dte_fix,bench_stride_log_rate_pct,100
-dte_fix,cell_area_um2,9282.24
+dte_fix,cell_area_um2,9135.03
 dte_fix,core_area_um2,51960.2
 dte_fix,die_area_um2,53987.4
-dte_fix,eco_cells_added_or_moved,3
-dte_fix,excepted_endpoints,19372
+dte_fix,eco_cells_added_or_moved,4
+dte_fix,excepted_endpoints,19132
 dte_fix,exceptions,9
-dte_fix,hold_slack_ns,0.011353
+dte_fix,hold_slack_ns,0.010315
 dte_fix,max_delays_ns,1
 dte_fix,period_ns,1.111
-dte_fix,power_mw,156.936
-dte_fix,setup_slack_ns,0.046294
-dte_fix,synth_cells,60847
-dte_fix,timed_endpoints,53948
-dte_fix,wire_length_um,635912
+dte_fix,power_mw,156.088
+dte_fix,setup_slack_ns,0.093291
+dte_fix,synth_cells,60955
+dte_fix,timed_endpoints,53348
+dte_fix,wire_length_um,611550
 dte_lp,bench_copy_rate_pct,100
 dte_lp,bench_cycles,67424
 dte_lp,bench_final_copy_rate_pct,100
