@@ -907,5 +907,15 @@ def main():
     return 0
 
 
+# Hash seed of the run
+# Some steps walk sets of names, whose order follows Python's string hash, and that order changes
+# which mend is found first and which counterexamples the proof returns: with the hash drawn anew
+# each run, the same netlists gave patches of 371 and 373 cells on the 900 MHz base, and of 119 and
+# 177 cells on the 1 GHz one (run S23). The script therefore runs under one fixed seed, so that a
+# patch repeats.
+HASH_SEED = "1"
+
 if __name__ == "__main__":
+    if os.environ.get("PYTHONHASHSEED") != HASH_SEED:
+        os.execve(sys.executable, [sys.executable] + sys.argv, dict(os.environ, PYTHONHASHSEED=HASH_SEED))
     sys.exit(main())
