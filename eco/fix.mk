@@ -118,7 +118,8 @@ $(1)-patch: $(1)-synth
 	  > $$($(1)_PATCH_DIR)/patch.log 2>&1 || { tail -20 $$($(1)_PATCH_DIR)/patch.log; exit 1; }
 	grep -E '^(attempt|cells|points)' $$($(1)_PATCH_DIR)/patch.rpt
 	$$(PYTHON) eco/port_buffers.py --base $$($(1)_BASE_DIR)/6_final.v --patch $$($(1)_PATCH_DIR)/patch.tsv \
-	  | tee $$($(1)_PATCH_DIR)/port_buffers.rpt
+	  > $$($(1)_PATCH_DIR)/port_buffers.rpt || { cat $$($(1)_PATCH_DIR)/port_buffers.rpt; exit 1; }
+	cat $$($(1)_PATCH_DIR)/port_buffers.rpt
 
 $(1)-final: $(1)-patch
 	$$(MAKE) $(1)-layout

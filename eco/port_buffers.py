@@ -45,7 +45,9 @@ def main():
         records = [line.rstrip("\n").split("\t") for line in patch_file if line.strip()]
     for number, words in enumerate(records, 1):
         fields = {"net": (2,), "cell": (3,), "connect": (5, 6), "remove": (2,)}
-        if len(words) not in fields.get(words[0], ()):
+        # A clock record names a new flop and the registers that share its clock, any number
+        readable = len(words) >= 3 if words[0] == "clock" else len(words) in fields.get(words[0], ())
+        if not readable:
             fail(f"{args.patch}:{number}: unreadable patch record: {' '.join(words)}")
 
     removed = {words[1] for words in records if words[0] == "remove"}
