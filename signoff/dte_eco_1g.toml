@@ -131,21 +131,12 @@ start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # BEGIN eco/frozen.py
 except = [
-    "u_issue.lines_done*", "_070009_", "_073148_", "_081590_", "_081591_", "_081592_",
-    "_081972_", "_081974_", "_081975_", "_082136_", "_086771_", "_086774_",
-    "_086782_", "_094998_", "_094999_", "_095000_", "_095002_", "_095003_",
-    "_095004_", "_095005_", "_095006_", "_095047_", "_103984_", "_109831_",
-    "_114502_", "_114530_", "_114532_", "_114535_", "_114538_", "_114539_",
-    "_114540_", "_114543_", "_114549_", "_114552_", "_114554_", "_114555_",
-    "_115167_", "_115168_", "_115169_", "_115170_", "_115172_", "_115173_",
-    "_115174_", "_115175_", "_115176_", "_115177_", "_115178_", "_115179_",
-    "_115180_", "_115186_", "_115190_", "_115197_", "_115199_", "_115200_",
-    "_115580_", "_115581_", "_115582_", "_115708_", "_115710_", "_115757_",
-    "_115764_", "rebuffer1880", "rebuffer3066", "rebuffer3073", "rebuffer5575", "rebuffer5643",
-    "rebuffer7628", "rebuffer7629", "remap14002", "remap14111", "remap6795", "remap6799",
-    "remap6800", "remap6801", "remap6802", "remap6803", "remap6804", "remap6829",
+    "u_issue.lines_done*", "_073148_", "_081972_", "_081974_", "_081975_", "_082136_",
+    "_103984_", "_109831_", "_114502_", "_115580_", "_115581_", "_115582_",
+    "_115708_", "_115710_", "_115757_", "_115764_", "rebuffer3073", "rebuffer7629",
+    "remap14111",
 ]
-reason = "the ECO adds the register u_issue.lines_done* on an existing clock leaf, and removes 77 gates of the 1.0 layout that the revised logic leaves without a load (177 cells added by the patch, before repair)"
+reason = "the ECO adds the register u_issue.lines_done* on an existing clock leaf, and removes 18 gates of the 1.0 layout that the revised logic leaves without a load (119 cells added by the patch, before repair)"
 # END eco/frozen.py
 
 # At most 400 cells may be added to the dte_1g database or moved in it.
