@@ -470,6 +470,16 @@ prefix, among them one found while the grade was built.
        round; from its 20th round a settling step of the recovery steps back every path under the
        floor to a failing endpoint (Specification, The ECO at 1 GHz and The plan of the recovery).
      - ``make eco_1g-final``, ``make eco_1g_lp-final`` and the sign-off of ``dte_eco_1g`` (run S23).
+   * - HZ-7
+     - serious
+     - The netlist patcher walks sets of names in Python's hash order, which is drawn anew each run,
+       so the same netlists gave patches of different sizes (371 and 373 cells at 900 MHz; 119
+       against the recorded 177 at 1 GHz) and no recorded ECO layout was sure to rebuild. The port
+       buffer step failed on the clock record of a new flop, hidden by the pipe into its report.
+     - The patcher runs under one fixed hash seed; the port buffer step reads the record and its
+       failure stops the target (Specification, The ECO at 1 GHz).
+     - Seeded runs of every patch against its record, and ``eco_1g`` laid out and signed off again
+       from the seeded patch (run S23); ``make frozen-bad`` for the port buffer step's bad input.
 
 Release 1.4: spare cells and a metal-only ECO
 ---------------------------------------------

@@ -945,7 +945,11 @@ after line 1,023 while the page waits for its last read data, and about 85 gates
 compares (the head of the claim queue and the current page), the reload of the existing post-hold
 wait, which gives both waits of a restart, and the release term. Only the head of the claim queue is
 compared, because a page behind it is taken at least one whole page copy after any write to it. The
-flow keeps room for about 400 added or moved cells beside the issue and header logic.
+flow keeps room for about 400 added or moved cells beside the issue and header logic. On the 900 MHz
+base laid out in the slot after the set count change that room is exceeded: the patch adds 371
+cells, because the patcher found 83 points different again and again and copied the input cones of
+about 95 claim and issue registers whole, and the repair adds 127 more, 498 in all (run S23, row
+``dte_eco:goals`` of ``signoff/pending``). At 1 GHz the ECO adds 151.
 
 Two consequences follow from the rules. With steady device writes to the page being copied, the
 page restarts again and again and the final pass does not end, so the hypervisor must have stopped
@@ -1413,13 +1417,14 @@ endpoints (``u_claim.queue_wait``, through RVT base cells of ``u_issue.record_pa
 lets the ECO change the flavour of base cells on the failing paths in place (same footprint and
 pins, no move): flops, the inverters behind them, port buffers and logic on every path under the
 10 ps margin step one flavour faster, a pass at a time, up to eight passes a round, while clock,
-synchronizer and hold cells keep their masters. On the ``1g`` layout of record (run S22) the patch
-mends the allocate net with an OR and copies three full adders of the free-slot count behind it, so
-tens of paths from the hazard compare meet at ``u_issue.free_slots[7]``; passes that took only the
-worst path of each endpoint left -37.4 ps there. Taking every path under the margin, the ECO added
-232 cells (177 from the patch, the rest repair), removed 77, moved none, swapped 1,432 base cells in
-place, and closed setup at SS with +12.7 ps in the flow's timing and +16.6 ps in sign-off's, before
-the recovery (run S23). Equivalence with the patched RTL, the clock tree and ``[frozen]``
+synchronizer and hold cells keep their masters. On the ``1g`` layout of record (run S22) the
+patcher's first patch (177 cells) mended the allocate net with an OR and copied three full adders
+of the free-slot count behind it, so tens of paths from the hazard compare met at
+``u_issue.free_slots[7]``, and passes that took only the worst path of each endpoint left -37.4 ps
+there. The patch of record comes from the patcher under its fixed hash seed (Design review HZ-7):
+119 cells added and 18 removed. The ECO added 151 cells (119 from the patch, the rest repair),
+moved none, swapped 1,109 base cells in place, and closed setup at SS with +12.7 ps in the flow's
+timing and +16.6 ps in sign-off's, before the recovery (run S23). Equivalence with the patched RTL, the clock tree and ``[frozen]``
 against the ``1g`` database are checked as for the 900 MHz final revisions.
 
 Recovery at 1 GHz

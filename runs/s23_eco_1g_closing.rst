@@ -6,8 +6,8 @@ Run S23 continued in the clone of run S22, with the S22 layouts of ``dte``, ``ec
 did: the views of a revision were committed before its sign-off. Four jobs a sign-off run, at most
 two sign-off runs at once.
 
-The 1 GHz final revision
-------------------------
+The 1 GHz final revision, first layout
+--------------------------------------
 
 S22 left ``dte_eco_1g`` at -20.3 ps at SS (flow -37.4 ps) on ``u_issue.free_slots[7]``. The paths
 into that endpoint were listed at the flow's extracted timing of the S22 ``eco_1g`` database: the
@@ -40,12 +40,13 @@ one path a pass, four passes a round, so each round ended with the next path of 
 
    SIGNOFF PASS dte_eco_1g: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-on commit b108fc4 with the views of commit 02e3d36; every project check of the revision passed
+on commit b108fc4 with the views of commit 02e3d36 (the first layout; it was laid out again, see
+below); every project check of the revision passed
 (scan shift of 16 chains, four-state reset, equivalence with the patched RTL, recovery rules, power
 and idle on two seeds, SLVT share, outline, clock table against ``eco_1g``).
 
 ======================== ========================= =========================
-Figure                   ``dte_eco_1g`` S22        ``dte_eco_1g`` S23
+Figure                   ``dte_eco_1g`` S22        ``dte_eco_1g`` S23, first
 ======================== ========================= =========================
 Setup WNS SS / TT / FF   -20.3 / +174.8 / +251.3   +17.1 / +174.7 / +251.4
 Hold WNS SS / TT / FF    +28.2 / +13.1 / +5.7      +27.7 / +12.5 / +5.5
@@ -103,3 +104,43 @@ for such points copied the input cones of about 95 registers of ``u_claim`` (``p
 ``queue_page``, ``queue_wait``, ``found_ready``, ``queue_valid``) and ``u_issue`` (``record_page``,
 ``current_valid``, ``lines_done``) from the revised netlist. ``dte_eco_fix`` and ``dte_eco_lp`` are
 built on this layout. The row ``dte_eco:goals`` in ``signoff/pending`` holds it open.
+
+Repeatability of the patch
+--------------------------
+
+The netlist patcher was run again on the 900 MHz inputs to study why its patch is large, and the
+same script and netlists gave patches of different sizes. Under two fixed string-hash seeds
+(``PYTHONHASHSEED`` 1 and 2) the 900 MHz patch came out at 371 cells (byte for byte the recorded
+patch) and at 373; a run with added logging gave 201. The patcher walks sets of names in hash
+order, which decides the first mend found and the counterexamples that its proof returns; Python
+draws that hash anew each run, so no recorded patch was sure to come out again. Commit a9379b9 runs
+the patcher under seed 1. Under it, on the S22 inputs:
+
+=========== ============================== =========================================
+Patch       Seed 1 against the record      Consequence
+=========== ============================== =========================================
+``eco``     equal (371 added, 208 removed) ``dte_eco``, ``dte_eco_fix``, ``dte_eco_lp`` stand
+``fix``     equal after the port buffer    ``dte_fix``, ``dte_lp``, ``dte_1g`` stand
+``eco_fix`` equal after the port buffer    ``dte_eco_fix``, ``dte_eco_lp`` stand
+``eco_sp``  107 cells against 106          ``sp``'s kept paths equal, ``dte_sp`` stands
+``eco_1g``  119 added, 18 removed (7       laid out and signed off again
+            attempts) against 177, 77 (12)
+=========== ============================== =========================================
+
+The metal-only change ``dte_eco_sp``, open and not signed off, would take the new ``eco_sp`` patch.
+
+The port buffer step (``eco/port_buffers.py``) read no clock record, so on the ``eco_1g`` patches,
+which add ``u_issue.lines_done``, it failed, and the pipe into its report hid the failure. No patch
+of this run ties logic to a port, so the step had nothing to change; commit ebffe84 reads the record
+and stops the target on a failure.
+
+The 1 GHz final revision, second layout
+---------------------------------------
+
+The seeded patch (119 cells added, 18 removed, proved in 7 attempts) was laid out on the S22 ``1g``
+database by ``make eco_1g-layout`` with the flow of the first layout: the flavour passes swapped
+1,109 base cells in place in the first round, and the ECO ended at +12.7 ps at SS and +7.4 ps hold
+at FF in the flow, 151 cells added, no router marker. The recovery settled each window within 21
+rounds, resized 9,122 cells and ended at +13.0 ps at SS, +7.5 ps hold at FF. Its ``[frozen]``
+except list was written from the patch (commit 460c98a) and its views committed (commit 356e6a2)
+before the sign-off.
