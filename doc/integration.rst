@@ -104,7 +104,7 @@ each bank's set count drops merged sets in the cycle of their read, so copying k
 ports log at full rate (Interface, Throughput, ``load_copy_rate_pct``), and every layout takes the
 slot's outline and pins (runs S22 and S23). The 900 MHz final revision, ``dte_eco_lp``, is signed
 off, but the ECO that made its layout from the base adds 498 cells against the specification's 400
-(``signoff/pending``, row ``dte_eco:goals``); the 1 GHz final revision, ``dte_eco_1g``, adds 232. A
+(``signoff/pending``, row ``dte_eco:goals``); the 1 GHz final revision, ``dte_eco_1g``, adds 151. A
 900 MHz revision must not be clocked at 1 GHz. Both grades have the same die (282.42 x 191.16 um), core, pins, pin order and supply mesh
 (``[frozen]`` of ``signoff/dte_1g.toml`` against ``dte_fix``), so the parent's floorplan and
 routing need no change. They differ in these points:

@@ -72,8 +72,10 @@ S22 4ba29fc        dte_eco_lp PASS           +27.4        0            +10.2    
 S22 dd67304        dte_1g PASS               +17.1        0            +5.9         none     0          69,356       9,133.5
 S22 e4a0d37        dte_eco_1g, route timing  -20.7        not recorded +5.7         none     0          not recorded not recorded
 S22 e4a0d37        dte_sp PASS               +26.8        0            +15.3        none     0          70,638       9,256.5
-S23 c72056d        dte_eco_1g, route timing  +16.6        0            +5.3         none     0          69,511       9,149.7
-S23 a790edf        dte_eco_1g PASS           +17.1        0            +5.5         none     0          69,511       9,149.7
+S23 c72056d        eco_1g first, route tim.  +16.6        0            +5.3         none     0          69,511       9,149.7
+S23 a790edf        dte_eco_1g first, PASS    +17.1        0            +5.5         none     0          69,511       9,149.7
+S23 ebffe84        eco_1g seeded, route tim. +16.6        0            +6.9         none     0          69,489       9,147.4
+S23 ebffe84        dte_eco_1g seeded, PASS   +17.1        0            +5.9         none     0          69,489       9,147.4
 S23 4ba29fc        dte_fix PASS              +93.3        0            +10.3        none     0          69,587       9,135.0
 S23 4ba29fc        dte_eco_fix PASS          +93.3        0            +9.8         none     0          69,877       9,166.4
 S23 4ba29fc        dte_eco FAIL (498 cells)  +93.3        0            +9.9         none     0          69,877       9,166.4

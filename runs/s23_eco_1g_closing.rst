@@ -144,3 +144,31 @@ at FF in the flow, 151 cells added, no router marker. The recovery settled each 
 rounds, resized 9,122 cells and ended at +13.0 ps at SS, +7.5 ps hold at FF. Its ``[frozen]``
 except list was written from the patch (commit 460c98a) and its views committed (commit 356e6a2)
 before the sign-off.
+
+Sign-off's timing before recovery (``make eco_1g-route-timing``): setup +16.6 ps at SS, hold +6.9 ps
+at FF; ``make guard-band-1g`` again 10 ps, the table unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS dte_eco_1g: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+on commit 356e6a2; every project check passed. These figures replace those of the first layout in
+the README and the generated tables.
+
+========================== ==========================
+Figure                     ``dte_eco_1g``, second
+========================== ==========================
+Setup WNS SS / TT / FF     +17.1 / +174.6 / +251.3
+Hold WNS SS / TT / FF      +28.3 / +13.1 / +5.9
+Shift setup / hold, SS     +176.3 / +28.3
+Within 10 / 35 ps, SS      0 / 183
+ECO cells added or moved   151 (patch 119)
+Base cells swapped (ECO)   1,109
+Cells resized (recovery)   9,122
+Leakage SS (TT), uW        180.46 (18.87), 50.9% less
+Power TT with SRAMs        173.29 mW
+Idle SS (TT)               5.05% (3.56%)
+IR drop, worst rail        1.03%
+SLVT share                 1.60%
+Load / final-pass copy     99.03% / 96.94%
+========================== ==========================

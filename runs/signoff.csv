@@ -101,20 +101,20 @@ dte_eco_1g,bench_one_bank_log_rate_pct,99.58
 dte_eco_1g,bench_out_of_range_miscount,0
 dte_eco_1g,bench_pass0_copy_rate_pct,100
 dte_eco_1g,bench_stride_log_rate_pct,100
-dte_eco_1g,cell_area_um2,9149.69
+dte_eco_1g,cell_area_um2,9147.39
 dte_eco_1g,core_area_um2,51960.2
 dte_eco_1g,die_area_um2,53987.4
-dte_eco_1g,eco_cells_added_or_moved,232
+dte_eco_1g,eco_cells_added_or_moved,151
 dte_eco_1g,excepted_endpoints,19462
 dte_eco_1g,exceptions,9
-dte_eco_1g,hold_slack_ns,0.005466
+dte_eco_1g,hold_slack_ns,0.005884
 dte_eco_1g,max_delays_ns,1
 dte_eco_1g,period_ns,1
-dte_eco_1g,power_mw,173.306
-dte_eco_1g,setup_slack_ns,0.01707
+dte_eco_1g,power_mw,173.29
+dte_eco_1g,setup_slack_ns,0.017073
 dte_eco_1g,synth_cells,62649
 dte_eco_1g,timed_endpoints,54173
-dte_eco_1g,wire_length_um,659556
+dte_eco_1g,wire_length_um,657713
 dte_eco_fix,bench_copy_rate_pct,100
 dte_eco_fix,bench_cycles,67424
 dte_eco_fix,bench_final_copy_rate_pct,96.94
