@@ -129,6 +129,15 @@ Patch       Seed 1 against the record      Consequence
 
 The metal-only change ``dte_eco_sp``, open and not signed off, would take the new ``eco_sp`` patch.
 
+A trial copy of the patcher that replays each new counterexample on the patched netlist showed two
+faults that lengthen the 900 MHz patch, not fixed in this run: the second input of a glue gate is
+chosen from the simulated patterns alone, so ten page-mux mends took a net that fit them by chance
+and was wrong on 61 to 63 of the next 64 counterexamples; and only the first 64 counterexamples in
+point order are fed back, so in attempt 2 the 19 ``u_issue.record_page`` points got none before the
+stubborn-point rule copied their cones. With both mended in the trial copy the same 83 points still
+differed in attempts 2 and 3 (370 cells), so a third cause remains; the trial's changes were not
+taken.
+
 The port buffer step (``eco/port_buffers.py``) read no clock record, so on the ``eco_1g`` patches,
 which add ``u_issue.lines_done``, it failed, and the pipe into its report hid the failure. No patch
 of this run ties logic to a port, so the step had nothing to change; commit ebffe84 reads the record
