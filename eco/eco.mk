@@ -95,11 +95,15 @@ ECO_PNR_RUN = $(PNR_ENV) RESULTS_DIR=$(ECO_PNR_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR)
 .PHONY: eco-patch eco-final eco-equivalence eco-signoff
 
 # The patch reads the Liberty views of every cell that the base layout or the revised netlist
-# can hold, which are those of the equivalence check.
+# can hold, which are those of the equivalence check. On the base laid out after the set count
+# change the patcher's stubborn-point rule copied the cones of about 95 claim and issue registers
+# (371 cells), so this patch takes the local mends and blocked mends (run S24).
+ECO_PATCH_RULES := --local-mends --block-mends
+
 eco-patch: eco-synth $(ECO_BASE_DIR)/6_final.def
 	mkdir -p $(ECO_PATCH_DIR)
 	$(PYTHON) eco/netlist_patch.py --base $(ECO_BASE_DIR)/6_final.v --revised $(ECO_SYN_DIR)/dte_top.v \
-	  --liberty $(EQ_LIBS) --patch $(ECO_PATCH_DIR)/patch.tsv --report $(ECO_PATCH_DIR)/patch.rpt \
+	  $(ECO_PATCH_RULES) --liberty $(EQ_LIBS) --patch $(ECO_PATCH_DIR)/patch.tsv --report $(ECO_PATCH_DIR)/patch.rpt \
 	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
 	grep -E '^(attempt|cells|points)' $(ECO_PATCH_DIR)/patch.rpt
 

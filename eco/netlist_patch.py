@@ -19,6 +19,15 @@ CONE_LIMIT = 40000
 COPY_LIMIT = 150
 ATTEMPTS = 12
 EXAMPLES_PER_ATTEMPT = 64
+# Two rules for a patch that the stubborn-point rule below would make large (--local-mends,
+# --block-mends); the patches made without them are kept as they are.
+# A local mend builds a changed revised net of a copied cone from its old counterpart and one glue
+# gate, where that is cheaper than copying the net's gate; the glue feeds only the copy.
+LOCAL_MENDS = False
+# A blocked mend: when the proof finds the same points different twice in a row, the mend that
+# reached most of them is not made again, and only when none is left are those points stubborn.
+BLOCK_MENDS = False
+BLOCKED = set()
 # Registers of the base that the revised netlist cannot hold, such as spare flops (--uncompared)
 UNCOMPARED = []
 
@@ -340,6 +349,11 @@ class Patch:
         self.pending_flops = []
         self.glue = 0
         self.glue_readers = set()
+        self.counterpart = {}
+        self.revised_neutral = {}
+        self.local = 0
+        self.building = set()
+        self.mends = []
         self.log = []
         self.index_nets()
 
@@ -440,6 +454,11 @@ class Patch:
         cell = self.revised.cell(instance)
         if not (cell.is_combinational or cell.is_flop):
             raise ValueError(f"revised net {net} comes from {instance.master}, which cannot be copied")
+        if LOCAL_MENDS and cell.is_combinational:
+            found = self.local_mend(net, avoid)
+            if found:
+                self.realized[net] = found
+                return found
         created = self.unique_net(self.new_name(net))
         self.realized[net] = created
         if cell.is_flop:
@@ -450,6 +469,9 @@ class Patch:
             self.pending_flops.append(instance.name)
             return created
         pins = {driver[2]: created}
+        # Until its gate is added, the copy may not feed a local mend's glue among its own inputs.
+        if LOCAL_MENDS:
+            self.building.add(net)
         for pin, source in instance.pins.items():
             if pin == driver[2]:
                 continue
@@ -460,6 +482,7 @@ class Patch:
                 pins[pin] = self.realized[source]
                 continue
             pins[pin] = self.realize(source, avoid)
+        self.building.discard(net)
         self.add_cell(self.unique_instance(self.new_name(instance.name)), instance.master, pins)
         return created
 
@@ -586,6 +609,42 @@ class Patch:
 
     def shannon(self, old_net, net, avoid):
         """New signal for a base net: the old one gated by a second signal, or a copied cone."""
+        best = self.glue_choice(old_net, net, avoid)
+        copy = self.cost(net, avoid)
+        if best is None or copy <= best[0]:
+            return self.realize(net, avoid), copy
+        return self.glue_build(best, old_net, avoid), best[0]
+
+    def local_mend(self, net, avoid):
+        """A changed revised net of a copied cone, built from its old counterpart (the base net that
+        equals it in the neutral mode) and one glue gate, or None where copying its gate is as
+        cheap. The counterpart keeps its loads, and the glue gate is never moved by a later mend."""
+        neutral = self.revised_neutral.get(net)
+        if neutral is None or neutral == self.revised.values[net]:
+            return None
+        found = self.counterpart.get(neutral)
+        if found is None:
+            return None
+        old_net = found[1]
+        if net in self.building or old_net in avoid or old_net not in self.base.drivers \
+                or old_net not in self.base.values:
+            return None
+        self.building.add(net)
+        try:
+            best = self.glue_choice(old_net, net, avoid)
+            if best is None or self.cost(net, avoid) <= best[0]:
+                return None
+            self.local += 1
+            found = self.glue_build(best, old_net, avoid)
+            self.glue_readers.add(self.base.drivers[found][1])
+            self.note(f"local mend of revised {net} from {old_net}: {best[0]} gates")
+            return found
+        finally:
+            self.building.discard(net)
+
+    def glue_choice(self, old_net, net, avoid):
+        """Cheapest second input that makes the old base net the revised one through one glue gate,
+        as (price, gate, from the revised netlist, net, inverted), or None."""
         old = self.base.values[old_net]
         new = self.revised.values[net]
         forms = []
@@ -595,22 +654,32 @@ class Patch:
             forms.append(("or", lambda t: t & ~old & MASK == new & ~old and t & ~new == 0))
         forms.append(("xor", lambda t: t == new ^ old))
         best = None
+        candidates = []
         pools = [(self.base, name, False) for name in self.base.drivers if name not in avoid] + \
-                [(self.revised, name, True) for name in self.revised.drivers]
+                [(self.revised, name, True) for name in self.revised.drivers if name not in self.building]
         for model, name, revised in pools:
-            signature = model.values[name]
-            if signature in (0, MASK):
+            signature = model.values.get(name)
+            if signature is None or signature in (0, MASK):
                 continue
             for master, fits in forms:
                 for inverted in (False, True):
                     if not fits(signature ^ MASK if inverted else signature):
                         continue
                     price = 1 + inverted + (self.cost(name, avoid) if revised else 0)
+                    candidates.append((price, master, model is self.revised, name, inverted))
                     if best is None or price < best[0]:
-                        best = (price, master, model is self.revised, name, inverted)
-        copy = self.cost(net, avoid)
-        if best is None or copy <= best[0]:
-            return self.realize(net, avoid), copy
+                        best = candidates[-1]
+        if not LOCAL_MENDS:
+            return best
+        # A revised second input is copied in its turn, so its cone may not hold a copy that is
+        # still being made: that copy would close a loop through the glue gate.
+        for candidate in sorted(candidates):
+            if not candidate[2] or self.building.isdisjoint(self.revised.fanin([candidate[3]], CONE_LIMIT)):
+                return candidate
+        return None
+
+    def glue_build(self, best, old_net, avoid):
+        """The glue gate of glue_choice's answer on the old base net, and its output net."""
         price, kind, revised, name, inverted = best
         second = self.realize(name, avoid) if revised else name
         if inverted:
@@ -619,8 +688,8 @@ class Patch:
         if isinstance(gate, tuple):
             inner = self.glue_cell(gate[0], {"A": old_net, "B": second})
             self.glue_readers.add(self.base.drivers[inner][1])
-            return self.glue_cell(gate[1], {"A": inner}), price
-        return self.glue_cell(gate, {"A": old_net, "B": second}), price
+            return self.glue_cell(gate[1], {"A": inner})
+        return self.glue_cell(gate, {"A": old_net, "B": second})
 
     def substitute(self, net, replacement):
         for load in list(self.base.loads[net]):
@@ -662,6 +731,8 @@ class Patch:
                    if self.revised.gate(name) and self.revised.values[name] != revised_neutral[name]]
         changed.sort(key=lambda name: self.revised.order[name])
         self.changed = changed
+        self.counterpart = counterpart
+        self.revised_neutral = revised_neutral
         self.note(f"revised nets changed by the new function {len(changed)}")
         for name in changed:
             if not failing:
@@ -676,13 +747,15 @@ class Patch:
             if result is None:
                 continue
             fixed, cone, reached = result
-            if STUBBORN & set(reached):
+            if STUBBORN & set(reached) or old_net in BLOCKED:
                 continue
             replacement, price = self.shannon(old_net, name, set(cone) | {old_net})
             self.substitute(old_net, replacement)
             failing = self.failing(revised_points)
             self.index_nets()
-            self.note(f"mend {old_net} as revised {name}: {price} gates, {fixed} points, {len(failing)} left")
+            self.mends.append((old_net, set(reached)))
+            self.note(f"mend {old_net} as revised {name}: {price} gates, {fixed} points, {len(failing)} left"
+                      f" ({len(self.base.design.instances) - len(self.original)} cells so far)")
 
         # Copied cones for the rest
         for point in sorted(set(failing) | (STUBBORN & set(revised_points))):
@@ -830,10 +903,17 @@ def main():
     parser.add_argument("--uncompared", nargs="*", default=[],
                         help="name prefixes of base registers that are no part of the function, such as spares")
     parser.add_argument("--changed", help="registers and ports whose function the revision changes")
+    parser.add_argument("--local-mends", action="store_true",
+                        help="build the changed nets of a copied cone from their old counterparts where one glue gate serves")
+    parser.add_argument("--block-mends", action="store_true",
+                        help="before points become stubborn, block the mend that reached most of them, one an attempt")
     parser.add_argument("--glue", choices=sorted(GLUE), default="full",
                         help="masters of the gates that mend a base net: any cell, or the spare cells' types")
     options = parser.parse_args()
     UNCOMPARED.extend(options.uncompared)
+    global LOCAL_MENDS, BLOCK_MENDS
+    LOCAL_MENDS = options.local_mends
+    BLOCK_MENDS = options.block_mends
     if os.path.exists(options.patch):
         os.remove(options.patch)
 
@@ -873,7 +953,13 @@ def main():
         if unsettled:
             raise ValueError(f"the solver settled no answer at {unsettled[:3]}")
         if set(found) == previous:
-            STUBBORN.update(found)
+            overlaps = sorted(((len(reached & set(found)), old_net) for old_net, reached in patch.mends
+                               if reached & set(found) and old_net not in BLOCKED), reverse=True)
+            if BLOCK_MENDS and overlaps:
+                BLOCKED.add(overlaps[0][1])
+                print(f"blocked mend {overlaps[0][1]}", flush=True)
+            else:
+                STUBBORN.update(found)
         previous = set(found)
         EXAMPLES.extend(list(found.values())[:EXAMPLES_PER_ATTEMPT])
         left = sorted(found)
@@ -883,6 +969,10 @@ def main():
     with open(options.report, "w") as report:
         for line in patch.log + attempts:
             report.write(line + "\n")
+        if LOCAL_MENDS:
+            report.write(f"local mends {patch.local}\n")
+        if BLOCK_MENDS:
+            report.write(f"blocked mends {len(BLOCKED)}: {' '.join(sorted(BLOCKED))}\n")
         report.write(f"cells added {len(added)}\n")
         for master, count in sorted(Counter(base.design.instances[name].master for name in added).items()):
             report.write(f"  {master} {count}\n")
