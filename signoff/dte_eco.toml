@@ -116,43 +116,22 @@ start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # BEGIN eco/frozen.py
 except = [
-    "u_issue.lines_done*", "_067578_", "_067581_", "_067582_", "_067591_", "_067592_",
-    "_067642_", "_067667_", "_079592_", "_079593_", "_079595_", "_079596_",
-    "_079597_", "_079598_", "_079599_", "_079600_", "_079601_", "_079602_",
-    "_079603_", "_079604_", "_079605_", "_080025_", "_080221_", "_080337_",
-    "_081867_", "_082265_", "_085268_", "_085395_", "_085396_", "_087358_",
-    "_087359_", "_087366_", "_087367_", "_087622_", "_087826_", "_090923_",
-    "_090924_", "_090925_", "_090926_", "_092445_", "_096801_", "_096822_",
-    "_096823_", "_096824_", "_096825_", "_096826_", "_096840_", "_096841_",
-    "_102916_", "_110649_", "_110651_", "_110652_", "_110653_", "_110654_",
-    "_110655_", "_110656_", "_110657_", "_110658_", "_110659_", "_110660_",
-    "_110661_", "_110662_", "_110663_", "_110664_", "_110665_", "_110666_",
-    "_110667_", "_110668_", "_110669_", "_110670_", "_110671_", "_110672_",
-    "_110673_", "_110674_", "_110675_", "_110676_", "_110677_", "_110678_",
-    "_110679_", "_110680_", "_110681_", "_110682_", "_110683_", "_110684_",
-    "_110685_", "_110686_", "_110687_", "_110688_", "_110689_", "_110690_",
-    "_110691_", "_110692_", "_110693_", "_110694_", "_110695_", "_110696_",
-    "_110697_", "_110698_", "_110699_", "_110700_", "_110701_", "_110702_",
-    "_110703_", "_110704_", "_110705_", "_110706_", "_110707_", "_110708_",
-    "_110709_", "_110710_", "_110711_", "_110712_", "_110713_", "_110714_",
-    "_110715_", "_110716_", "_110717_", "_110718_", "_110719_", "_110720_",
-    "_110721_", "_110722_", "_110723_", "_110724_", "_110725_", "_110726_",
-    "_110727_", "_110728_", "_110729_", "_110730_", "_110731_", "_110732_",
+    "u_issue.lines_done*", "_067581_", "_067582_", "_080221_", "_080337_", "_085115_",
+    "_090807_", "_090808_", "_090809_", "_090810_", "_090812_", "_090813_",
+    "_096786_", "_096822_", "_096823_", "_096824_", "_096825_", "_110649_",
+    "_110670_", "_110671_", "_110672_", "_110673_", "_110677_", "_110678_",
+    "_110679_", "_110689_", "_110690_", "_110691_", "_110692_", "_110693_",
+    "_110694_", "_110698_", "_110699_", "_110700_", "_110711_", "_110725_",
+    "_110726_", "_110728_", "_110729_", "_110730_", "_110731_", "_110732_",
     "_110733_", "_110734_", "_110735_", "_110736_", "_110737_", "_110738_",
     "_110739_", "_110740_", "_110741_", "_110742_", "_110743_", "_110744_",
     "_110745_", "_110746_", "_110747_", "_110748_", "_110749_", "_110750_",
-    "_110761_", "_110762_", "_110763_", "_110764_", "_110765_", "_110766_",
-    "_110767_", "_110768_", "_110769_", "_110770_", "_110771_", "_110772_",
-    "_110773_", "_110774_", "_110775_", "_110776_", "_110777_", "_110778_",
-    "_110779_", "_110780_", "_110781_", "_110782_", "_110783_", "_110784_",
-    "_110785_", "_110786_", "_110787_", "_110788_", "_110789_", "_110810_",
-    "_110847_", "_112933_", "_112934_", "_112935_", "_112936_", "_112937_",
-    "_112938_", "_112939_", "_112940_", "_112941_", "_112942_", "_112943_",
-    "_112944_", "rebuffer10301", "rebuffer1545", "rebuffer1647", "rebuffer1648", "rebuffer1660",
-    "rebuffer1661", "rebuffer177", "rebuffer234", "rebuffer2965", "rebuffer2966", "rebuffer3058",
-    "rebuffer5972", "rebuffer5978", "remap10452", "remap17794", "remap17795",
+    "_110761_", "_110762_", "_110763_", "_110764_", "_110779_", "_110780_",
+    "_110781_", "_110782_", "_110783_", "_110784_", "_110785_", "_110787_",
+    "_110788_", "_110789_", "rebuffer10301", "rebuffer1647", "rebuffer1648", "rebuffer2965",
+    "rebuffer2966", "rebuffer3058", "rebuffer5972", "rebuffer5978", "remap10452", "remap17795",
 ]
-reason = "the ECO adds the register u_issue.lines_done* on an existing clock leaf, and removes 208 gates of the 1.0 layout that the revised logic leaves without a load (371 cells added by the patch, before repair)"
+reason = "the ECO adds the register u_issue.lines_done* on an existing clock leaf, and removes 83 gates of the 1.0 layout that the revised logic leaves without a load (278 cells added by the patch, before repair)"
 # END eco/frozen.py
 
 # At most 400 cells may be added to the base layout or moved in it.
