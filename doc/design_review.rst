@@ -480,6 +480,21 @@ prefix, among them one found while the grade was built.
        failure stops the target (Specification, The ECO at 1 GHz).
      - Seeded runs of every patch against its record, and ``eco_1g`` laid out and signed off again
        from the seeded patch (run S23); ``make frozen-bad`` for the port buffer step's bad input.
+   * - HZ-8
+     - serious
+     - On the 900 MHz base laid out after the set count change, the proof found the same 83 points
+       different in attempts 2 to 5: three mends in the logic of ``page_ready`` (its allocate and
+       current-page terms) fitted the simulated patterns but not the proof. The rule for stubborn
+       points then copied the input cones of about 95 claim and issue registers, and the
+       final revision's ECO added 498 cells against at most 400 (run S23).
+     - The final revision's patch takes two rules of the patcher: before points become stubborn,
+       the mend that reached most of them is blocked, one an attempt; and a changed net of a copied
+       cone is built from its old counterpart and one glue gate where that is cheaper than copying
+       its gate (``--block-mends``, ``--local-mends``; Specification, Final revision).
+       The other patches are made without them and come out as recorded.
+     - ``make eco-final`` (278 cells added by the patch, proved in 8 attempts), the layouts of
+       ``eco_fix`` and ``eco_lp`` on it, and the sign-offs of ``dte_eco``, ``dte_eco_fix`` and
+       ``dte_eco_lp`` (run S24); the ``eco_1g`` patch without the rules equals its record.
 
 Release 1.4: spare cells and a metal-only ECO
 ---------------------------------------------

@@ -102,9 +102,8 @@ Take the grade of the stack's ``core_clk``: a 900 MHz stack takes ``dte_lp`` or 
 protocol is approved, and the final revision after that. Every revision is built from the RTL in which
 each bank's set count drops merged sets in the cycle of their read, so copying keeps up while both
 ports log at full rate (Interface, Throughput, ``load_copy_rate_pct``), and every layout takes the
-slot's outline and pins (runs S22 and S23). The 900 MHz final revision, ``dte_eco_lp``, is signed
-off, but the ECO that made its layout from the base adds 498 cells against the specification's 400
-(``signoff/pending``, row ``dte_eco:goals``); the 1 GHz final revision, ``dte_eco_1g``, adds 151. A
+slot's outline and pins (runs S22 and S23). The ECO that made the 900 MHz final revision's layout from the base adds
+344 cells (run S24), the 1 GHz one 151, both within the specification's 400. A
 900 MHz revision must not be clocked at 1 GHz. Both grades have the same die (282.42 x 191.16 um), core, pins, pin order and supply mesh
 (``[frozen]`` of ``signoff/dte_1g.toml`` against ``dte_fix``), so the parent's floorplan and
 routing need no change. They differ in these points:
@@ -194,21 +193,22 @@ the north edge, and 450 ps on the east edge. The parent therefore places the clo
 registers so that it arrives at the block's clock pin plus the insertion delay below, and then has
 the whole budget for its own side.
 
-The clock tree of the base revision is given below (run S7, ``make clock-table``, late arrivals in ps
+The clock tree of the base revision is given below (the base laid out in the slot in run S22,
+``make clock-table``, late arrivals in ps
 from the clock pin, with the block's 5% derates). Insertion delay and skew cover the register clock
 pins, each root clock gate heads a branch, and the rest of each clock is the ungated branch. The
 SRAM clock pins are hung on the register tree after it is built, so they sit inside the register
-spread. The copy buffers are clocked up to 18 ps after their own registers at SS, which the block's
-timing already covers.
+spread. The copy buffers' clock pins arrive up to 11 ps after the latest of their own registers at SS,
+which the block's timing already covers.
 
 .. include:: generated/clock_base.rst
 
-The mean register arrival, from which the budgets count, lies near the middle of each clock's range
-(for ``core_clk`` about 232 ps at SS). The timing models carry the same tree delays
+The mean register arrival, from which the budgets count, lies within each clock's register range
+(for ``core_clk`` 247.9 to 269.9 ps at SS). The timing models carry the same tree delays
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so a parent that is timed with the models
 balances itself against them without these figures. The final revision's tree is the base's with
 one more register on a ``u_copy_gate`` leaf, and ``make clock-table-compare`` holds every figure
-within 3 ps of the base (largest move 0.7 ps in S7).
+within 3 ps of the base (largest move 0.8 ps in S24).
 
 In scan shift both clocks run at 10 ns. The tester changes ``scan_en`` only while both clocks are
 stopped, after the last shift pulse and after the capture pulse, and the block's ``scan_en`` network

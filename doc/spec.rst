@@ -946,10 +946,16 @@ compares (the head of the claim queue and the current page), the reload of the e
 wait, which gives both waits of a restart, and the release term. Only the head of the claim queue is
 compared, because a page behind it is taken at least one whole page copy after any write to it. The
 flow keeps room for about 400 added or moved cells beside the issue and header logic. On the 900 MHz
-base laid out in the slot after the set count change that room is exceeded: the patch adds 371
-cells, because the patcher found 83 points different again and again and copied the input cones of
-about 95 claim and issue registers whole, and the repair adds 127 more, 498 in all (run S23, row
-``dte_eco:goals`` of ``signoff/pending``). At 1 GHz the ECO adds 151.
+base laid out in the slot after the set count change the patch adds 278 cells and removes 83, and
+the ECO's timing and slew repair brings the cells added to 344 (run S24). That patch takes two rules
+of the netlist patcher that the other patches do not (``--block-mends``, ``--local-mends`` in
+``eco/eco.mk``; Design review HZ-8). When the proof finds the same points different in two attempts
+in a row, the mend that reached most of them is blocked, one an attempt, before the points count as
+stubborn and their input cones are copied whole. And a changed net met while a cone is copied is
+built from its old counterpart, the base net that equals it when the new registers and the
+final-pass flag hold the base's function, and one glue gate, where that is cheaper than copying
+its gate; the glue feeds only the copy. Without them the same patch copied the cones of about 95
+claim and issue registers, 371 cells and 498 with the repair. At 1 GHz the ECO adds 151.
 
 Two consequences follow from the rules. With steady device writes to the page being copied, the
 page restarts again and again and the final pass does not end, so the hypervisor must have stopped
@@ -1195,8 +1201,8 @@ signoff run, taking sign-off's worse slack of its two modes, since the flow time
 The band is the larger of 10 ps and the largest excess rounded up. On the 1.1 layouts before the
 set count change the largest excess, 24.6 ps, lay on the device port's input path, whose budget
 sign-off counts from its own mean clock arrival, and the band was set to 25 ps (``recover_guard``
-in ``flow/settings.tcl``). On the layouts in the slot (table above, run S23) the largest excess is
-8.6 ps, so the derived band is 10 ps and the recovery keeps 25 ps; ``make guard-band`` fails if the
+in ``flow/settings.tcl``). On the layouts in the slot (table above, runs S23 and S24) the largest
+excess is 9.7 ps, so the derived band is 10 ps and the recovery keeps 25 ps; ``make guard-band`` fails if the
 setting is smaller than the band that the run derives. Elsewhere the flow reads worse than
 sign-off, by up to 763 ps where the free ``scan_en`` joins paths that sign-off splits between its
 two modes.

@@ -71,20 +71,20 @@ dte_eco,bench_log_rate_pct,100
 dte_eco,bench_one_bank_log_rate_pct,99.47
 dte_eco,bench_pass0_copy_rate_pct,100
 dte_eco,bench_stride_log_rate_pct,100
-dte_eco,cell_area_um2,9166.39
+dte_eco,cell_area_um2,9162.49
 dte_eco,core_area_um2,51960.2
 dte_eco,die_area_um2,53987.4
-dte_eco,eco_cells_added_or_moved,498
+dte_eco,eco_cells_added_or_moved,344
 dte_eco,excepted_endpoints,19134
 dte_eco,exceptions,9
-dte_eco,hold_slack_ns,0.009879
+dte_eco,hold_slack_ns,0.009988
 dte_eco,max_delays_ns,1
 dte_eco,period_ns,1.111
-dte_eco,power_mw,156.147
-dte_eco,setup_slack_ns,0.093291
+dte_eco,power_mw,156.141
+dte_eco,setup_slack_ns,0.068221
 dte_eco,synth_cells,61183
 dte_eco,timed_endpoints,53353
-dte_eco,wire_length_um,622278
+dte_eco,wire_length_um,619720
 dte_eco_1g,bench_copy_rate_pct,100
 dte_eco_1g,bench_cycles,67427
 dte_eco_1g,bench_final_copy_rate_pct,96.94
@@ -131,20 +131,20 @@ dte_eco_fix,bench_one_bank_log_rate_pct,99.47
 dte_eco_fix,bench_out_of_range_miscount,0
 dte_eco_fix,bench_pass0_copy_rate_pct,100
 dte_eco_fix,bench_stride_log_rate_pct,100
-dte_eco_fix,cell_area_um2,9166.37
+dte_eco_fix,cell_area_um2,9162.48
 dte_eco_fix,core_area_um2,51960.2
 dte_eco_fix,die_area_um2,53987.4
 dte_eco_fix,eco_cells_added_or_moved,4
 dte_eco_fix,excepted_endpoints,19134
 dte_eco_fix,exceptions,9
-dte_eco_fix,hold_slack_ns,0.009842
+dte_eco_fix,hold_slack_ns,0.010017
 dte_eco_fix,max_delays_ns,1
 dte_eco_fix,period_ns,1.111
-dte_eco_fix,power_mw,156.147
-dte_eco_fix,setup_slack_ns,0.093291
+dte_eco_fix,power_mw,156.141
+dte_eco_fix,setup_slack_ns,0.068127
 dte_eco_fix,synth_cells,60995
 dte_eco_fix,timed_endpoints,53353
-dte_eco_fix,wire_length_um,622459
+dte_eco_fix,wire_length_um,619899
 dte_eco_lp,bench_copy_rate_pct,100
 dte_eco_lp,bench_cycles,67424
 dte_eco_lp,bench_final_copy_rate_pct,96.94
@@ -161,20 +161,20 @@ dte_eco_lp,bench_one_bank_log_rate_pct,99.47
 dte_eco_lp,bench_out_of_range_miscount,0
 dte_eco_lp,bench_pass0_copy_rate_pct,100
 dte_eco_lp,bench_stride_log_rate_pct,100
-dte_eco_lp,cell_area_um2,9166.37
+dte_eco_lp,cell_area_um2,9162.48
 dte_eco_lp,core_area_um2,51960.2
 dte_eco_lp,die_area_um2,53987.4
 dte_eco_lp,excepted_endpoints,19134
 dte_eco_lp,exceptions,9
-dte_eco_lp,hold_slack_ns,0.010209
+dte_eco_lp,hold_slack_ns,0.010014
 dte_eco_lp,max_delays_ns,1
 dte_eco_lp,period_ns,1.111
 dte_eco_lp,power_mw,156.002
 dte_eco_lp,recovery_cells_added_removed_or_moved,0
-dte_eco_lp,setup_slack_ns,0.027442
+dte_eco_lp,setup_slack_ns,0.025722
 dte_eco_lp,synth_cells,60995
 dte_eco_lp,timed_endpoints,53353
-dte_eco_lp,wire_length_um,622459
+dte_eco_lp,wire_length_um,619899
 dte_eco_sp,bench_copy_rate_pct,100
 dte_eco_sp,bench_cycles,47228
 dte_eco_sp,bench_final_copy_rate_pct,96.94
