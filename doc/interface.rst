@@ -456,10 +456,10 @@ which its CXL edge falls.
      - never
    * - final marker
      - host
-     - -3 pass 0 after the next ARM, -2 depends on phase, -1 never
-     - never
-     - never
-     - never
+     - -3 pass 0 after the next ARM, -2 depends on phase, -1 never (but see below)
+     - never (but see below)
+     - never (but see below)
+     - never (but see below)
    * - ARM
      - device
      - never
@@ -468,16 +468,19 @@ which its CXL edge falls.
      - pass 0
    * - ARM
      - host
-     - never
-     - never
-     - never
-     - never
+     - never (but see below)
+     - never (but see below)
+     - never (but see below)
+     - never (but see below)
 
 A device or host write observed three cycles or more before a marker transfer is counted in that
 marker or the next one, depending on when the marker was queued. For the final marker this means
 that every write from then up to the column of the table is reported in pass 0 after the next ARM,
 because ARM does not clear the count. Host writes
 after an ARM are never counted up to +5, depend on the phase at +6 and are always counted from +7.
+When ARM is transferred within 6 cycles after the final marker, a host write observed from one
+cycle before the final marker's transfer to 6 cycles after it can also be counted, in pass 0 after
+that ARM.
 
 The phase-dependent cells come from the CXL clock crossing. A host write at -2 around the final
 marker, or at +6 after an ARM, lands on one side or the other of the CXL edge at which the host

@@ -954,8 +954,7 @@ in a row, the mend that reached most of them is blocked, one an attempt, before 
 stubborn and their input cones are copied whole. And a changed net met while a cone is copied is
 built from its old counterpart, the base net that equals it when the new registers and the
 final-pass flag hold the base's function, and one glue gate, where that is cheaper than copying
-its gate; the glue feeds only the copy. Without them the same patch copied the cones of about 95
-claim and issue registers, 371 cells and 498 with the repair. At 1 GHz the ECO adds 151.
+its gate; the glue feeds only the copy. At 1 GHz the ECO adds 151.
 
 Two consequences follow from the rules. With steady device writes to the page being copied, the
 page restarts again and again and the final pass does not end, so the hypervisor must have stopped
