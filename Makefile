@@ -75,11 +75,12 @@ $(PNR_DIR)/4_place.v: $(call stamps,$(PNR_DIR)/4_place.odb flow/netlist.tcl)
 equivalence-place: $(PNR_DIR)/4_place.v
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/4_place.v EQ_DIR=$(PNR_DIR)/eq
 
-# The whole sign-off, outside CI, of all eight revisions: synthesis and layout to GDS, then the
-# command and the project's own checks on each final layout. The 1.0 base and the 1 GHz grade's 1g
-# are laid out anew; the final revision and the 1.1 fix are ECOs on the base, the 1.1 final
-# revision an ECO on the final one, eco_1g an ECO on 1g, and the 1.2 and 1.3 revisions leakage
-# recoveries on their start layouts. Independent revisions run side by side in SIGNOFF_STREAMS make
+# The whole sign-off, outside CI, of all ten revisions: synthesis and layout to GDS, then the
+# command and the project's own checks on each final layout. The 1.0 base, the 1 GHz grade's 1g
+# and the spare layout sp are laid out anew; the final revision and the 1.1 fix are ECOs on the
+# base, the 1.1 final revision an ECO on the final one, eco_1g an ECO on 1g, the 1.2 and 1.3
+# revisions and dte_sp (sp_lp) leakage recoveries on their start layouts, and dte_eco_sp a
+# metal-only change on sp_lp. Independent revisions run side by side in SIGNOFF_STREAMS make
 # jobs, each layout step before the steps that read its database. Every part runs (make -k), each
 # writes its log to build/signoff/logs, and the target fails if one failed. Each sign-off command
 # holds about 10 GB at its peak with 4 jobs, so two streams of 4 jobs fit a 47 GB machine (three
@@ -108,10 +109,12 @@ base-checks:
 base-signoff: final layout-picture
 	$(MAKE) base-checks
 
-# One step of make signoff: its output goes to its log, and a failure prints the log's end.
+# One step of make signoff: its output goes to its log, and a failure prints the log's end and
+# adds the step to the list of failed steps.
 signoff_step = @mkdir -p $(SIGNOFF_LOG_DIR); echo "$$(date -u +%T) start $@"; \
   if { $(1); } > $(SIGNOFF_LOG_DIR)/$@.log 2>&1; then echo "$$(date -u +%T) done $@"; \
-  else tail -n 30 $(SIGNOFF_LOG_DIR)/$@.log; echo "$$(date -u +%T) FAILED $@: $(SIGNOFF_LOG_DIR)/$@.log"; exit 1; fi
+  else tail -n 30 $(SIGNOFF_LOG_DIR)/$@.log; echo "$$(date -u +%T) FAILED $@: $(SIGNOFF_LOG_DIR)/$@.log"; \
+    echo "$@" >> $(SIGNOFF_LOG_DIR)/failed_steps.txt; exit 1; fi
 
 # Layout steps: the database and its clock tree tables, which the checks of this revision and of
 # the revisions built on it read
@@ -123,7 +126,7 @@ signoff_clock_table = $(MAKE) clock-table PNR_DIR=$(1) CLOCK_DIR=$(2) $(3)
   signoff-layout-eco_1g_lp
 
 signoff-layout-base:
-	$(call signoff_step,$(MAKE) final layout-picture && $(call signoff_clock_table,$(PNR_DIR),$(CLOCK_BASE_DIR)))
+	$(call signoff_step,$(MAKE) final && $(MAKE) layout-picture && $(call signoff_clock_table,$(PNR_DIR),$(CLOCK_BASE_DIR)))
 
 signoff-layout-eco: | signoff-layout-base
 	$(call signoff_step,$(MAKE) eco-final && $(call signoff_clock_table,$(ECO_PNR_DIR),$(CLOCK_FINAL_DIR)))
@@ -157,14 +160,16 @@ signoff-layout-eco_1g_lp: | signoff-layout-eco_1g
 	  $(call signoff_clock_table,$(eco_1g_lp_PNR_DIR),build/clock/eco_1g_lp,$(SIGNOFF_GRADE_1G_TABLE_ENV)))
 
 # Release 1.4: sp from the 1.1 synthesis, the patch and its kept paths, the recovery, then the
-# metal-only change on the recovered database
+# metal-only change on the recovered database. Each reads what the one before wrote, so each is a
+# make call of its own: goals of one call run side by side under the streams' job slots. The
+# rerouted-net bound is checked with the other checks of dte_eco_sp.
 signoff-layout-sp: | signoff-layout-fix signoff-layout-eco_fix
-	$(call signoff_step,$(MAKE) sp-final sp-keep sp_lp-final && \
+	$(call signoff_step,$(MAKE) sp-final && $(MAKE) sp-keep && $(MAKE) sp_lp-final && \
 	  $(call signoff_clock_table,$(sp_PNR_DIR),build/clock/sp) && \
 	  $(call signoff_clock_table,build/sp_lp/pnr,build/clock/sp_lp))
 
 signoff-layout-eco_sp: | signoff-layout-sp
-	$(call signoff_step,$(MAKE) eco_sp-final eco_sp-rerouted-check && \
+	$(call signoff_step,$(MAKE) eco_sp-final && \
 	  $(call signoff_clock_table,$(eco_sp_PNR_DIR),build/clock/eco_sp))
 
 # Check steps: views, the sign-off command and the project's checks of one revision. dte_1g's
@@ -174,7 +179,10 @@ SIGNOFF_REVISIONS := eco_1g_lp 1g_lp lp eco_lp eco_sp sp_lp fix eco_fix base eco
 .PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-route-1g signoff-route-eco_1g \
   signoff-guard-band signoff-guard-band-1g
 
-$(foreach revision,$(SIGNOFF_REVISIONS),$(eval signoff-checks-$(revision): | signoff-layout-$(revision)))
+# The layout step of each revision: sp_lp is laid out in the step of sp, which also keeps the paths
+# of the metal-only change before the recovery
+signoff_layout_step = signoff-layout-$(if $(filter sp_lp,$(1)),sp,$(1))
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval signoff-checks-$(revision): | $(call signoff_layout_step,$(revision))))
 signoff-checks-1g_lp: | signoff-layout-fix
 signoff-checks-sp_lp: | signoff-layout-fix
 
@@ -213,15 +221,23 @@ SIGNOFF_STEPS := $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-guard
 
 signoff-all: $(SIGNOFF_STEPS)
 
-# The verdict of each revision and each failed step, from the logs, and the exit code of the whole
+# The verdict of each revision (PASS, FAIL or OPEN, or none where its step did not reach the
+# sign-off command), each failed project check and step, each guard band, and the exit code of the
+# whole. A revision that is not signed off fails the target; its pending rows give the figures.
 signoff:
 	rm -rf $(SIGNOFF_LOG_DIR)
 	mkdir -p $(SIGNOFF_LOG_DIR)
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_STREAMS) signoff-all SIGNOFF_JOBS=$(SIGNOFF_STREAM_JOBS) || status=1; \
-	grep -h '^SIGNOFF \(PASS\|FAIL\)' $(SIGNOFF_LOG_DIR)/signoff-checks-*.log || true; \
-	grep -h '^check .* failed$$\|failed$$' $(SIGNOFF_LOG_DIR)/*.log || true; \
-	grep -h '^guard band:' $(SIGNOFF_LOG_DIR)/signoff-guard-band*.log || true; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  log=$(SIGNOFF_LOG_DIR)/signoff-checks-$$revision.log; \
+	  verdict=$$(grep -h '^SIGNOFF ' $$log 2>/dev/null); \
+	  echo "$${verdict:-SIGNOFF none: revision $$revision has no verdict, its checks did not reach the sign-off command}"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
+	done; \
+	grep -h '^check .* failed$$' $(SIGNOFF_LOG_DIR)/*.log 2>/dev/null || true; \
+	sed 's/^/failed step: /' $(SIGNOFF_LOG_DIR)/failed_steps.txt 2>/dev/null || true; \
+	grep -h '^guard band:\|^FAIL guard band' $(SIGNOFF_LOG_DIR)/signoff-guard-band*.log 2>/dev/null || true; \
 	echo "MAKE SIGNOFF status $$status"; \
 	exit $$status
 

@@ -104,6 +104,12 @@ sp_lp-equivalence:
 	  EQ_DIR=build/sp_lp/eq_netlist
 sp_lp-final sp_lp-leakage: PNR_SPARES = 1
 sp_lp-final sp_lp-leakage: PNR_RECOVER_KEEP = $(SP_KEEP)
+sp_lp-final: sp-keep-list
+
+# The kept paths must be listed before the recovery reads them
+.PHONY: sp-keep-list
+sp-keep-list:
+	@test -s $(SP_KEEP) || { echo "$(SP_KEEP) holds no kept paths: run make sp-keep first"; exit 1; }
 
 # The metal-only change: spares rewired, touched nets routed with all others held, spliced, and the
 # final database read back from the spliced DEF
