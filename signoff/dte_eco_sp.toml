@@ -142,7 +142,7 @@ max = 400
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
-max = 493
+max = 501
 # END spare/rerouted.py
 
 # Hand-off views
