@@ -214,8 +214,9 @@ signoff-masks-bad: | signoff-layout-fix signoff-layout-eco_fix
 
 .PHONY: signoff-layout-sp signoff-layout-eco_sp signoff-route-sp signoff-guard-band-sp signoff-masks-bad
 
-# The revisions to hand off first (the 1 GHz pair and the 1.2 pair), then the spare pair and the
-# earlier ones, so that a stopped run has signed off the hand-off set and no long chain runs alone last
+# The revisions to hand off are listed first (the 1 GHz pair and the 1.2 pair), then the spare pair
+# and the earlier ones. Make starts each step once the layouts it reads are built, so the checks of
+# the earlier revisions, whose layout chains are shorter, may start before them.
 SIGNOFF_STEPS := $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)) signoff-guard-band-1g signoff-guard-band-sp \
   signoff-guard-band signoff-masks-bad
 

@@ -1755,9 +1755,10 @@ that the change makes fail, beside those.
 
 The budget of SP3 took the base part of the worst path from 1,026 ps to 845 ps, but the patch that
 the netlist patcher found on that layout mends other base nets than on SP2, and its mapped logic is
-up to ten spare stages deep where SP2's was four. The change therefore misses setup at SS by
-285.7 ps in the flow, and ``dte_eco_sp`` is not signed off: its slack check stands in
-``signoff/pending``. It is not closed by adding or resizing a cell, which would make it an
+up to ten spare stages deep where SP2's was four. The change therefore missed setup at SS by
+285.7 ps in the flow on SP3. On the current layout, ``sp`` of the 1.1 RTL after the set count change
+with the seeded patcher's patch of 107 cells, it misses by 429.4 ps in the flow (run S25), and
+``dte_eco_sp`` is not signed off: its slack check stands in ``signoff/pending``. It is not closed by adding or resizing a cell, which would make it an
 all-layer change.
 
 Sign-off of both (run S20): ``dte_sp`` passed, +24.4 ps setup at SS and +11.4 ps hold at FF, with

@@ -83,6 +83,12 @@ S23 4ba29fc        dte PASS                  +93.3        0            +10.1    
 S24 4989060        dte_eco PASS (344 cells)  +68.2        0            +10.0        none     0          69,848       9,162.5
 S24 4989060        dte_eco_fix PASS          +68.1        0            +10.0        none     0          69,848       9,162.5
 S24 4989060        dte_eco_lp PASS           +25.7        0            +10.0        none     0          69,848       9,162.5
+S25 7f8e4d1        make signoff, fix PASS    +93.3        0            +10.3        none     0          69,587       9,135.0
+S25 7f8e4d1        same call, dte PASS       +93.3        0            +10.1        none     0          69,587       9,135.0
+S25 7f8e4d1        same call, dte_eco PASS   +68.2        0            +10.0        none     0          69,848       9,162.5
+S25 7f8e4d1        same call, dte_1g PASS    +17.1        0            +5.9         none     0          69,356       9,133.5
+S25 7f8e4d1        same call, dte_eco_1g     +17.1        0            +5.9         none     0          69,489       9,147.4
+S25 7f8e4d1        eco_sp layout, flow only  -429.4       -20,520.5    +15.3 (FF)   none     not run    70,638       9,256.5
 === ============== ========================= ============ ============ ============ ======== ========== ============ ============
 
 Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.rst``,
@@ -90,7 +96,7 @@ Records: ``p1_trial_memories.rst``, ``p2_bank_fences.rst``, ``p3_repair_flavors.
 ``r3_pin_access.rst``, ``s3_signoff.rst``, ``s4_signoff.rst``, ``s5_bench.rst``, ``s6_release.rst``, ``e1_eco.rst``, ``s7_closing.rst``, ``s8_release.rst``, ``s9_in_flight.rst``, ``w1_idle_traffic.rst``, ``f1_fix_layouts.rst``, ``d1_fix_record.rst``, ``s10_four_revisions.rst``, ``s11_release.rst``, ``l1_recovery.rst``,
 ``s12_stopped.rst``, ``s13_six_revisions.rst``, ``s14_release.rst``, ``g1_layout_1g.rst``,
 ``g2_eco_1g.rst``, ``g3_recovery_1g.rst``, ``s15_eight_revisions.rst``, ``s16_release.rst``, ``s17_eight_revisions.rst``, ``s18_release.rst``, ``s19_paths_1g.rst``, ``sp1_spare_plans.rst``,
-``s20_spare_signoff.rst``, ``w2_load_copy.rst``, ``s22_repair_layouts.rst``, ``s23_eco_1g_closing.rst``, ``s24_eco_patch.rst``. The commit is the one whose RTL and
+``s20_spare_signoff.rst``, ``w2_load_copy.rst``, ``s22_repair_layouts.rst``, ``s23_eco_1g_closing.rst``, ``s24_eco_patch.rst``, ``s25_signoff_call.rst``. The commit is the one whose RTL and
 flow made the run (P1 to P3 ran on scripts under development, P4 on the RTL of dc07aad with the flow of b33c68e). R1's WNS is ``core_clk`` after extraction; the one flow-only
 path from ``scan_en`` into ``cxl_clk`` misses by 0.4 ps there, and sign-off, which holds ``scan_en``
 at 0 in the functional mode, reads +108.4 ps. Overflow counts tracks over the global router's
